@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Inchworm-CCE color calibration engine: specification
-==================================================
+====================================================
 
 1. Design
 =========
@@ -92,13 +92,13 @@ Edge  Unit         Register contents
 1     shaper       table address ``c[11:4]`` at the macro pins
 2     shaper       macro samples the address
 3     shaper       value and slope captured at ``A_DOUT``
-4     shaper       interpolated 16-bit linear value
+4     shaper       interpolated value, clamped to 16 bits at the start of edge 5
 5     lattice      eight bank addresses, sorted fractions, tetrahedron code
 6     lattice      macros sample the addresses
 7     lattice      384 bits captured at ``A_DOUT``
 8     lattice      vertices selected, three differences per channel
 9     lattice      nine products
-10    lattice      sum, round and clamp to 16 bits
+10    lattice      sum and round, clamped to 16 bits at the start of edge 11
 11    tracking     table address and 11-bit fraction
 12    tracking     macro samples the address
 13    tracking     value and slope captured at ``A_DOUT``
@@ -220,7 +220,11 @@ error ``e(x', y-1)`` is taken as zero in each of these cases:
 - *x'* < 0, or *x'* is not less than the previous line's length, or *x'* is
   2,048 or more.
 
-Errors of pixels at *x* of 2,048 or more are not stored. The rule of the short
+Errors of pixels at *x* of 2,048 or more are not stored. A bypass pixel has
+no error. An engine pixel takes the in-line term as zero when an earlier pixel
+of its line was a bypass pixel, and the previous-line term as zero when the
+previous line held a bypass pixel. This can only happen when the switch is
+taken in mid-line after video stopped (section 4). The rule of the short
 previous line makes the result independent of blanking. From 32 pixels on, the
 errors of the previous line are written back before the current line reads
 them, even with no blanking (section 3.8).
@@ -250,10 +254,10 @@ blue in [4:0], with bit 15 zero. Word *w* holds pixels 4 *w* to 4 *w* + 3,
 pixel 4 *w* + *i* in bits [16 *i* + 15 : 16 *i*]. Word *w* lives in bank
 ``DTH_(w mod 2)`` at address *w* >> 1, which covers 2,048 pixels.
 
-Reads of the previous line are issued from the pixel's position at edge 0 into
-a small read-ahead buffer. At a pixel with *x* = 0 the words 0 and 1 are read,
-one in each bank, and at each pixel with *x* = 4 *w* (*w* at least 1) word
-*w* + 1 is read. A word of the current line is written after its fourth pixel,
+Reads of the previous line are issued from the pixel's position at edge 10
+into a two-word read-ahead window that the pixel uses at edge 15. At a pixel
+with *x* = 0 the words 0 and 1 are read, one in each bank, and at each pixel
+with *x* = 4 *w* (*w* at least 1) word *w* + 1 is read. A word of the current line is written after its fourth pixel,
 or its line's last pixel, has left edge 17, and no later than 22 cycles after
 that pixel was sampled. A read and a write that meet on one bank in one cycle
 are served write first and the read one cycle later. With these rules every
