@@ -31,11 +31,14 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "cce_tb",
-    "files": ["tb/cce_tb.sv"],
+    "files": ["tb/cce_reference_pkg.sv", "tb/cce_tb.sv"],
     "inc": [],
     "data": ["tests/cases/golden"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": ["+test=workload", "+test=tables", "+test=ring", "+test=core_reset", "+test=ring_reset",
+                 "+test=both_resets", "+test=bypass", "+test=lines", "+test=dark", "+test=mbist",
+                 "+test=golden"]
   },
   "spec": "doc/spec.rst",
   "model": "model/cce_model.py",

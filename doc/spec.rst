@@ -304,8 +304,9 @@ west edge and stage 2 at one third.
 =====================
 
 The ring node receives 16-bit words on ``ring_in_*`` and forwards every word
-it does not consume to ``ring_out_*`` two ``ring_clk`` cycles later (the input
-register and the output register). Packet formats, the register map and the
+it does not consume to ``ring_out_*`` two ``ring_clk`` edges after the edge
+that samples it, through the input register, a decode register and the output
+register. Packet formats, the register map and the
 table numbers are given in the interface document. Commands for the core
 cross to ``clk`` through an asynchronous FIFO with Gray-coded pointers, eight
 entries deep, and read data returns through a second FIFO, four entries deep.
@@ -373,7 +374,7 @@ passed on, where the next node would take its first word as a header.
 ------------------------
 
 Each reset must be held low for at least 8 cycles of ``ring_clk`` and 24
-cycles of ``clk`` (160 ns at the nominal periods), with both clocks running.
+cycles of ``clk`` (174.5 ns at the nominal periods), with both clocks running.
 That covers the two synchronizer stages of each domain, the other domain's
 synchronizer on the FIFO sides, one Gray pointer crossing, and the macro
 enables, which are cleared in order. The first access after a reset may come
