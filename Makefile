@@ -1,0 +1,105 @@
+# ==============================================================================
+# Makefile : implementation and sign-off targets for cce
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 8
+DESIGN_JSON ?= design.json
+
+WORK_HOME   := $(CURDIR)/build/flow
+RESULTS     := $(WORK_HOME)/results/ihp-sg13g2/cce/base
+LOGS        := $(WORK_HOME)/logs/ihp-sg13g2/cce/base
+REPORTS     := $(WORK_HOME)/reports/ihp-sg13g2/cce/base
+STAMPS      := $(WORK_HOME)/stamps
+SIGNOFF_OUT := build/signoff
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+         WORK_HOME=$(WORK_HOME) \
+         NUM_CORES=$(NUM_CORES)
+
+RTL_FILES := $(shell python3 -c 'import json, os, sys; \
+  root = os.path.dirname(sys.argv[1]) or "."; \
+  print(" ".join(os.path.join(root, name) for name in json.load(open(sys.argv[1]))["files"]))' \
+  $(DESIGN_JSON) 2>/dev/null)
+
+.PHONY: all synth floorplan place check-floorplan check-flow early bench ci signoff
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+# A stage runs again when the hash of its inputs differs from its stamp. The
+# stamp of the stage before it is one of those inputs, so a change ripples on.
+# Arguments: stage name, input files, result file, ORFS targets.
+define stage
+	@mkdir -p $(STAMPS)
+	@test -n "$(2)" || { echo "$(1): no input files"; exit 1; }
+	@hash=$$(cat $(2) | sha256sum | cut -c1-64) || exit 1; \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(STAMPS)/$(1) && $(ORFS) $(4) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk constraints/flow.sdc
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/outline.tcl flow/tracks.tcl \
+                   flow/fastroute.tcl flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl \
+                   flow/rows.tcl flow/pdn.tcl flow/taps.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl flow/release_regions.tcl
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,clean_synth synth)
+	@awk '/ cells$$/ { total = $$1 } \
+	      /sg13g2_buf_|sg13g2_tie|RM_IHPSG13_/ { aside += $$1 } \
+	      /Chip area/ { area = $$NF } \
+	      END { if (total == "") exit 1; \
+	            printf "Synthesized cells: %d (buffers, ties and macros aside)\n", total - aside; \
+	            printf "Chip area: %.0f um2 (macros and buffers included)\n", area }' \
+	  $(REPORTS)/synth_stat.txt
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,clean_floorplan do-floorplan)
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,clean_place do-place)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+# SDC names that match nothing, as the flow's own timer reports them while it
+# reads the flow constraints. Unconstrained endpoints are judged by the
+# floorplan check and by the early sign-off run.
+check-flow: place
+	@for log in 1_synth 2_1_floorplan 3_3_place_gp; do \
+	  test -s $(LOGS)/$$log.log || { echo "FAIL missing log $$log.log"; exit 1; }; \
+	done
+	@! grep -H -E "\[WARNING STA-[0-9]+\] .*(not found|no valid objects)" \
+	  $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log $(LOGS)/3_3_place_gp.log
+	@echo "Flow logs: every constraint matches its objects"
+
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+early: place
+	signoff run signoff/cce.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+bench:
+	signoff run signoff/cce.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+
+ci:
+	$(MAKE) bench
+	$(MAKE) place
+	$(MAKE) check-flow
+	$(MAKE) check-floorplan
+	$(MAKE) early
+
+signoff:
+	@echo "not built yet: routing stages are not implemented"
+	@exit 1

@@ -1,0 +1,95 @@
+# ==============================================================================
+# config.mk : OpenROAD-flow-scripts settings for cce
+# ==============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+DESIGN_JSON  ?= $(PROJECT_ROOT)/design.json
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = cce
+export DESIGN_NICKNAME = cce
+export PROJECT_ROOT
+export FLOW_DIR
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+export VERILOG_FILES := $(shell python3 -c 'import json, os, sys; \
+  root = os.path.dirname(os.path.abspath(sys.argv[1])); \
+  print(" ".join(os.path.join(root, name) for name in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/flow.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x48_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# The platform adds its pad views whenever FOOTPRINT_TCL is set, and the
+# block has no pads.
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS       = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS        = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS       = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA           = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The margin holds the TopMetal core ring and the supply taps outside it.
+export CORE_UTILIZATION      = 52
+export UTILIZATION_TOLERANCE = 1.0
+export CORE_ASPECT_RATIO     = 0.625
+export CORE_MARGIN           = 40.32
+export REMOVE_ABC_BUFFERS    = 1
+export MACRO_HALO            = 10
+
+# Macros are placed through FOOTPRINT_TCL, which also keeps the flow's own pin
+# placer away from the pins that pins.tcl places.
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/outline.tcl
+export MAKE_TRACKS           = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL         = $(FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS        = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL           = $(FLOW_DIR)/rows.tcl
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_DIR)/taps.tcl
+export TAP_WIDTH             = 8
+export TAPS_NORTH            = 0.16667 0.5 0.83333
+export TAPS_SOUTH            = 0.25 0.75
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 0
+export SCAN_CHAINS           = 8
+export LOCKUP_LATCH          = sg13g2_dllrq_1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/release_regions.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5

@@ -1,0 +1,149 @@
+# ==============================================================================
+# cce.toml : sign-off configuration of the flat cce block
+# ==============================================================================
+
+include = "signoff/cce.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Built views
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/flow/results/ihp-sg13g2/cce/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/cce/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/cce/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port drivers, loads and test budgets
+# ------------------------------------------------------------------------------
+# Clock ports are driven by the strongest buffer allowed, data ports by a
+# drive 4 buffer into 10 fF. Scan data has a quarter of the shift period on
+# each side of the tester, and every port keeps its functional budget or more
+# in shift.
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name   = "ring_clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name      = "mbist_*"
+input_ns  = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ------------------------------------------------------------------------------
+# SRAM macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Supply taps
+# ------------------------------------------------------------------------------
+# TopMetal2 tap centres as the floorplan places them, three on the north edge
+# and two on the south edge for each rail. They follow the outline until it is
+# frozen, and the floorplan check fails when they no longer lie on the taps.
+[power]
+sources.VDD = [["TopMetal2", 393.125, 1405.990], ["TopMetal2", 1133.125, 1405.990], ["TopMetal2", 1873.125, 1405.990], ["TopMetal2", 578.125, 15.290], ["TopMetal2", 1688.125, 15.290]]
+sources.VSS = [["TopMetal2", 346.875, 1409.990], ["TopMetal2", 1086.875, 1409.990], ["TopMetal2", 1826.875, 1409.990], ["TopMetal2", 531.875, 11.290], ["TopMetal2", 1641.875, 11.290]]
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func", "mbist"]
+reason = "Each reset input enters only the two-flop reset synchronizer of its own domain."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "In test mode a multiplexer after the synchronizers hands both resets to the tester, which holds them steady while the chains shift."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2", "u_ring_reset_sync.stage2"]
+modes  = ["func", "mbist"]
+reason = "The synchronized reset of each domain reaches the other domain through its own two-flop synchronizer, so that either reset empties both FIFO sides."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_command_fifo.write_gray", "u_command_fifo.read_gray", "u_read_fifo.write_gray", "u_read_fifo.read_gray"]
+reason = "Gray-coded write and read pointers of the two clock-crossing FIFOs change one bit per step."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_command_fifo.read_reset_q", "u_read_fifo.read_reset_q"]
+reason = "The read side of each FIFO holds its reset level until the write side has seen it."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.lost_request", "u_config.lost_ack"]
+reason = "Request and acknowledge levels of the lost-command handshake, each held until the other side answers."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_command_fifo.memory", "u_read_fifo.memory"]
+reason = "FIFO words are written before the Gray write pointer moves and are read only after that pointer has passed its synchronizer."
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flip-flops are swapped in at the floorplan and stitched into eight chains after global placement."
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from ring clock to core clock registers."
