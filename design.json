@@ -9,6 +9,7 @@
     "rtl/cce_sram_256x48.sv",
     "rtl/cce_sram_256x64.sv",
     "rtl/cce_input.sv",
+    "rtl/cce_carry_save.sv",
     "rtl/cce_shaper.sv",
     "rtl/cce_lattice.sv",
     "rtl/cce_tracking.sv",

@@ -48,7 +48,7 @@ address of this node.
 ==================
 
 The pixel interface has no back-pressure. A pixel is transferred in every
-cycle in which ``pix_in_valid`` is high, and its result leaves 18 cycles later
+cycle in which ``pix_in_valid`` is high, and its result leaves 19 cycles later
 (specification, section 3.1). Any pattern of valid cycles, lines and frames is
 accepted, including lines of one pixel, zero blanking, a missing ``eol`` and a
 missing ``sof``. The markers define the position counters (specification,

@@ -59,9 +59,9 @@ mbist  0         0       1        memory BIST at 7.27 ns
 -----------------------
 
 A pixel is sampled from the ``pix_in_*`` ports at a rising edge of ``clk``
-when ``pix_in_valid`` is high. Its result leaves ``pix_out_*`` exactly 18
+when ``pix_in_valid`` is high. Its result leaves ``pix_out_*`` exactly 19
 rising edges later: a pixel sampled at edge *n* is on the outputs from just
-after edge *n* + 18 until edge *n* + 19. The latency is the same in engine and
+after edge *n* + 19 until edge *n* + 20. The latency is the same in engine and
 bypass mode. ``pix_out_valid``, ``pix_out_sof`` and ``pix_out_eol`` are the
 input markers of the same pixel. ``pix_in_sof`` and ``pix_in_eol`` are ignored
 when ``pix_in_valid`` is low. When no pixel is delivered, ``pix_out_valid``,
@@ -88,25 +88,27 @@ output.
 ===== ============ ===============================================================
 Edge  Unit         Register contents
 ===== ============ ===============================================================
-0     input        pixel and markers, x and line counters
+0     input        pixel and markers
 1     shaper       table address ``c[11:4]`` at the macro pins
 2     shaper       macro samples the address
 3     shaper       value and slope captured at ``A_DOUT``
 4     shaper       interpolated value, clamped to 16 bits at the start of edge 5
-5     lattice      eight bank addresses, sorted fractions, tetrahedron code
+5     lattice      eight bank addresses, sorted fractions and tetrahedron code,
+                   with one copy of fractions and code for each output channel
 6     lattice      macros sample the addresses
 7     lattice      384 bits captured at ``A_DOUT``
-8     lattice      vertices selected, three differences per channel
-9     lattice      nine products
-10    lattice      sum and round, clamped to 16 bits at the start of edge 11
-11    tracking     table address and 11-bit fraction
-12    tracking     macro samples the address
-13    tracking     value and slope captured at ``A_DOUT``
-14    tracking     product of slope and fraction
-15    tracking     sum and clamp to 14 bits
-16    dither       input plus frame offset plus previous-line term
-17    dither       in-line recursion, 10-bit result and new error
-18    output       output register, bypass select
+8     lattice      vertices c000, v1, v2 and c111 selected for each channel
+9     lattice      three differences per channel, radix-4 digits of the fractions
+10    lattice      products and c000 reduced to four carry-save vectors
+11    lattice      carry-propagate add and shift, clamped at the start of edge 12
+12    tracking     table address and 11-bit fraction
+13    tracking     macro samples the address
+14    tracking     value and slope captured at ``A_DOUT``
+15    tracking     product of slope and fraction in carry-save form
+16    tracking     sum and clamp to 14 bits
+17    dither       input plus frame offset plus previous-line term
+18    dither       in-line recursion, 10-bit result and new error
+19    output       output register, bypass select
 ===== ============ ===============================================================
 
 3.3 Shaper
@@ -254,11 +256,11 @@ blue in [4:0], with bit 15 zero. Word *w* holds pixels 4 *w* to 4 *w* + 3,
 pixel 4 *w* + *i* in bits [16 *i* + 15 : 16 *i*]. Word *w* lives in bank
 ``DTH_(w mod 2)`` at address *w* >> 1, which covers 2,048 pixels.
 
-Reads of the previous line are issued from the pixel's position at edge 10
-into a two-word read-ahead window that the pixel uses at edge 15. At a pixel
+Reads of the previous line are issued from the pixel's position at edge 11
+into a two-word read-ahead window that the pixel uses at edge 16. At a pixel
 with *x* = 0 the words 0 and 1 are read, one in each bank, and at each pixel
 with *x* = 4 *w* (*w* at least 1) word *w* + 1 is read. A word of the current line is written after its fourth pixel,
-or its line's last pixel, has left edge 17, and no later than 22 cycles after
+or its line's last pixel, has left edge 18, and no later than 22 cycles after
 that pixel was sampled. A read and a write that meet on one bank in one cycle
 are served write first and the read one cycle later. With these rules every
 word of a line of 32 pixels or more is written back before the next line reads
@@ -269,7 +271,7 @@ blanking. Words read for a shorter previous line are not used.
 =========
 
 In bypass, the upper ten bits of each input channel (``c[11:2]``) travel with
-the pixel's markers beside the engine and leave with the same 18-cycle
+the pixel's markers beside the engine and leave with the same 19-cycle
 latency, so engine and bypass pixels never overlap at the output. The engine
 and its tables are idle for bypass pixels.
 
@@ -288,7 +290,7 @@ tables keep their contents, and no pixel is delivered until a pixel with
 
 Table writes and table reads from the ring are served only while
 ``STATUS.WRITABLE`` is 1, which is when the bypass is in force and the last
-engine pixel has passed the tracking table read (edge 12). Register writes are
+engine pixel has passed the tracking table read (edge 13). Register writes are
 always accepted.
 
 5. Frame-buffer bus

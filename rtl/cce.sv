@@ -75,12 +75,12 @@ module cce #(
     logic [1:0][63:0]   dither_rdata;
     logic [7:0][47:0]   lattice_rdata;
 
-    logic               bist_en;
-    logic               bist_men;
-    logic               bist_wen;
-    logic               bist_ren;
-    logic [7:0]         bist_addr;
-    logic [63:0]        bist_din;
+    logic [15:0]        bist_en;
+    logic [15:0]        bist_men;
+    logic [15:0]        bist_wen;
+    logic [15:0]        bist_ren;
+    logic [15:0][7:0]   bist_addr;
+    logic [15:0][63:0]  bist_din;
     logic [15:0]        bist_capture;
 
     logic [5:0]         table_men;
@@ -336,12 +336,12 @@ module cce #(
         .addr      (table_addr[0]),
         .din       (table_din[0]),
         .dout      (table_dout[0]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[31:0])
+        .bist_en   (bist_en[0]),
+        .bist_men  (bist_men[0]),
+        .bist_wen  (bist_wen[0]),
+        .bist_ren  (bist_ren[0]),
+        .bist_addr (bist_addr[0]),
+        .bist_din  (bist_din[0][31:0])
     );
 
     cce_sram_256x32 SHP_G (
@@ -352,12 +352,12 @@ module cce #(
         .addr      (table_addr[1]),
         .din       (table_din[1]),
         .dout      (table_dout[1]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[31:0])
+        .bist_en   (bist_en[1]),
+        .bist_men  (bist_men[1]),
+        .bist_wen  (bist_wen[1]),
+        .bist_ren  (bist_ren[1]),
+        .bist_addr (bist_addr[1]),
+        .bist_din  (bist_din[1][31:0])
     );
 
     cce_sram_256x32 SHP_B (
@@ -368,12 +368,12 @@ module cce #(
         .addr      (table_addr[2]),
         .din       (table_din[2]),
         .dout      (table_dout[2]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[31:0])
+        .bist_en   (bist_en[2]),
+        .bist_men  (bist_men[2]),
+        .bist_wen  (bist_wen[2]),
+        .bist_ren  (bist_ren[2]),
+        .bist_addr (bist_addr[2]),
+        .bist_din  (bist_din[2][31:0])
     );
 
     // Lattice banks
@@ -385,12 +385,12 @@ module cce #(
         .addr      (lattice_addr[0]),
         .din       (lattice_din[0]),
         .dout      (lattice_dout[0]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[47:0])
+        .bist_en   (bist_en[8]),
+        .bist_men  (bist_men[8]),
+        .bist_wen  (bist_wen[8]),
+        .bist_ren  (bist_ren[8]),
+        .bist_addr (bist_addr[8]),
+        .bist_din  (bist_din[8][47:0])
     );
 
     cce_sram_256x48 LAT_1 (
@@ -401,12 +401,12 @@ module cce #(
         .addr      (lattice_addr[1]),
         .din       (lattice_din[1]),
         .dout      (lattice_dout[1]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[47:0])
+        .bist_en   (bist_en[9]),
+        .bist_men  (bist_men[9]),
+        .bist_wen  (bist_wen[9]),
+        .bist_ren  (bist_ren[9]),
+        .bist_addr (bist_addr[9]),
+        .bist_din  (bist_din[9][47:0])
     );
 
     cce_sram_256x48 LAT_2 (
@@ -417,12 +417,12 @@ module cce #(
         .addr      (lattice_addr[2]),
         .din       (lattice_din[2]),
         .dout      (lattice_dout[2]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[47:0])
+        .bist_en   (bist_en[10]),
+        .bist_men  (bist_men[10]),
+        .bist_wen  (bist_wen[10]),
+        .bist_ren  (bist_ren[10]),
+        .bist_addr (bist_addr[10]),
+        .bist_din  (bist_din[10][47:0])
     );
 
     cce_sram_256x48 LAT_3 (
@@ -433,12 +433,12 @@ module cce #(
         .addr      (lattice_addr[3]),
         .din       (lattice_din[3]),
         .dout      (lattice_dout[3]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[47:0])
+        .bist_en   (bist_en[11]),
+        .bist_men  (bist_men[11]),
+        .bist_wen  (bist_wen[11]),
+        .bist_ren  (bist_ren[11]),
+        .bist_addr (bist_addr[11]),
+        .bist_din  (bist_din[11][47:0])
     );
 
     cce_sram_256x48 LAT_4 (
@@ -449,12 +449,12 @@ module cce #(
         .addr      (lattice_addr[4]),
         .din       (lattice_din[4]),
         .dout      (lattice_dout[4]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[47:0])
+        .bist_en   (bist_en[12]),
+        .bist_men  (bist_men[12]),
+        .bist_wen  (bist_wen[12]),
+        .bist_ren  (bist_ren[12]),
+        .bist_addr (bist_addr[12]),
+        .bist_din  (bist_din[12][47:0])
     );
 
     cce_sram_256x48 LAT_5 (
@@ -465,12 +465,12 @@ module cce #(
         .addr      (lattice_addr[5]),
         .din       (lattice_din[5]),
         .dout      (lattice_dout[5]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[47:0])
+        .bist_en   (bist_en[13]),
+        .bist_men  (bist_men[13]),
+        .bist_wen  (bist_wen[13]),
+        .bist_ren  (bist_ren[13]),
+        .bist_addr (bist_addr[13]),
+        .bist_din  (bist_din[13][47:0])
     );
 
     cce_sram_256x48 LAT_6 (
@@ -481,12 +481,12 @@ module cce #(
         .addr      (lattice_addr[6]),
         .din       (lattice_din[6]),
         .dout      (lattice_dout[6]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[47:0])
+        .bist_en   (bist_en[14]),
+        .bist_men  (bist_men[14]),
+        .bist_wen  (bist_wen[14]),
+        .bist_ren  (bist_ren[14]),
+        .bist_addr (bist_addr[14]),
+        .bist_din  (bist_din[14][47:0])
     );
 
     cce_sram_256x48 LAT_7 (
@@ -497,12 +497,12 @@ module cce #(
         .addr      (lattice_addr[7]),
         .din       (lattice_din[7]),
         .dout      (lattice_dout[7]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[47:0])
+        .bist_en   (bist_en[15]),
+        .bist_men  (bist_men[15]),
+        .bist_wen  (bist_wen[15]),
+        .bist_ren  (bist_ren[15]),
+        .bist_addr (bist_addr[15]),
+        .bist_din  (bist_din[15][47:0])
     );
 
     // Tracking tables
@@ -514,12 +514,12 @@ module cce #(
         .addr      (table_addr[3]),
         .din       (table_din[3]),
         .dout      (table_dout[3]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[31:0])
+        .bist_en   (bist_en[3]),
+        .bist_men  (bist_men[3]),
+        .bist_wen  (bist_wen[3]),
+        .bist_ren  (bist_ren[3]),
+        .bist_addr (bist_addr[3]),
+        .bist_din  (bist_din[3][31:0])
     );
 
     cce_sram_256x32 TRK_G (
@@ -530,12 +530,12 @@ module cce #(
         .addr      (table_addr[4]),
         .din       (table_din[4]),
         .dout      (table_dout[4]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[31:0])
+        .bist_en   (bist_en[4]),
+        .bist_men  (bist_men[4]),
+        .bist_wen  (bist_wen[4]),
+        .bist_ren  (bist_ren[4]),
+        .bist_addr (bist_addr[4]),
+        .bist_din  (bist_din[4][31:0])
     );
 
     cce_sram_256x32 TRK_B (
@@ -546,12 +546,12 @@ module cce #(
         .addr      (table_addr[5]),
         .din       (table_din[5]),
         .dout      (table_dout[5]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din[31:0])
+        .bist_en   (bist_en[5]),
+        .bist_men  (bist_men[5]),
+        .bist_wen  (bist_wen[5]),
+        .bist_ren  (bist_ren[5]),
+        .bist_addr (bist_addr[5]),
+        .bist_din  (bist_din[5][31:0])
     );
 
     // Line store
@@ -563,12 +563,12 @@ module cce #(
         .addr      (dither_addr[0]),
         .din       (dither_din[0]),
         .dout      (dither_dout[0]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din)
+        .bist_en   (bist_en[6]),
+        .bist_men  (bist_men[6]),
+        .bist_wen  (bist_wen[6]),
+        .bist_ren  (bist_ren[6]),
+        .bist_addr (bist_addr[6]),
+        .bist_din  (bist_din[6][63:0])
     );
 
     cce_sram_256x64 DTH_1 (
@@ -579,12 +579,12 @@ module cce #(
         .addr      (dither_addr[1]),
         .din       (dither_din[1]),
         .dout      (dither_dout[1]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din)
+        .bist_en   (bist_en[7]),
+        .bist_men  (bist_men[7]),
+        .bist_wen  (bist_wen[7]),
+        .bist_ren  (bist_ren[7]),
+        .bist_addr (bist_addr[7]),
+        .bist_din  (bist_din[7][63:0])
     );
 
 endmodule

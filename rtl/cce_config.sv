@@ -65,7 +65,7 @@ module cce_config (
     logic [1:0]  entry_words;
     logic [31:0] entry_data;
     logic [1:0]  issue_wait;
-    logic [1:0]  read_wait;
+    logic [2:0]  read_wait;
     logic        read_dropped;
     logic [47:0] result;
     logic [1:0]  result_index;
@@ -95,6 +95,10 @@ module cce_config (
     logic        lost_set;
     logic [15:0] status_value;
     logic [15:0] register_value;
+    logic [31:0] north_value;
+    logic [31:0] south_value;
+    logic [47:0] channel_a_value;
+    logic [47:0] channel_b_value;
     logic [47:0] table_value;
 
     // ------------------------------------------------------------------------
@@ -144,15 +148,15 @@ module cce_config (
         if (reset || ring_reset) begin
             state        <= SKIP;
             entry_words  <= 2'd0;
-            read_wait    <= 2'd0;
+            read_wait    <= 3'd0;
             read_dropped <= 1'b0;
             result_index <= 2'd0;
         end else if (state == READ_WAIT) begin
-            read_wait <= read_wait + 2'd1;
+            read_wait <= read_wait + 3'd1;
             if (late_drop) begin
                 read_dropped <= 1'b1;
             end
-            if (read_wait == 2'd3) begin
+            if (read_wait == 3'd4) begin
                 state <= RESULT_PUSH;
             end
         end else if (state == RESULT_PUSH) begin
@@ -184,7 +188,7 @@ module cce_config (
                 end
                 TABLE_ENTRY: entry_words <= entry_complete ? 2'd0 : entry_words + 2'd1;
                 READ_ADDRESS: begin
-                    read_wait    <= 2'd0;
+                    read_wait    <= 3'd0;
                     read_dropped <= 1'b0;
                     if (issue) begin
                         state <= READ_WAIT;
@@ -263,16 +267,48 @@ module cce_config (
         endcase
     end
 
-    assign table_value = cfg_table[3] ? lattice_rdata[cfg_table[2:0]]
-                                      : {16'd0, table_rdata[cfg_table[2:0]]};
+    // Table data is selected in two steps, first for each macro area (north
+    // row, south row, lattice channels A and B) and then here, so that no
+    // path crosses the block through a wide multiplexer. The capture
+    // registers hold the entry once read_wait has reached 3.
+    always_ff @(posedge clk) begin
+        if (state == READ_WAIT && read_wait == 3'd3) begin
+            case (cfg_table[2:0])
+                3'd0:    north_value <= table_rdata[0];
+                3'd1:    north_value <= table_rdata[1];
+                default: north_value <= table_rdata[3];
+            endcase
 
+            case (cfg_table[2:0])
+                3'd2:    south_value <= table_rdata[2];
+                3'd4:    south_value <= table_rdata[4];
+                default: south_value <= table_rdata[5];
+            endcase
+
+            channel_a_value <= lattice_rdata[{1'b0, cfg_table[1:0]}];
+            channel_b_value <= lattice_rdata[{1'b1, cfg_table[1:0]}];
+        end
+    end
+
+    always_comb begin
+        if (cfg_table[3]) begin
+            table_value = cfg_table[2] ? channel_b_value : channel_a_value;
+        end else if (cfg_table[2:0] == 3'd0 || cfg_table[2:0] == 3'd1 || cfg_table[2:0] == 3'd3) begin
+            table_value = {16'd0, north_value};
+        end else begin
+            table_value = {16'd0, south_value};
+        end
+    end
+
+    // An issue cannot happen during READ_WAIT, so late_drop is low at the
+    // last edge and the flag alone decides.
     always_ff @(posedge clk) begin
         if (register_read) begin
             result <= {32'd0, register_value};
         end else if (take && read_drop) begin
             result <= 48'd0;
-        end else if (state == READ_WAIT && read_wait == 2'd3) begin
-            result <= (read_dropped || late_drop) ? 48'd0 : table_value;
+        end else if (state == READ_WAIT && read_wait == 3'd4) begin
+            result <= read_dropped ? 48'd0 : table_value;
         end
     end
 

@@ -18,7 +18,7 @@ module cce_dither (
     input  logic                merge_marker_eol,
     input  logic                merge_marker_bypass,
 
-    input  logic [17:14]        engine_valid,
+    input  logic [18:15]        engine_valid,
     input  logic                write_eol,
 
     input  logic [2:0][13:0]    tracked,
@@ -42,8 +42,8 @@ module cce_dither (
     logic                       merge_track_clk;
     logic                       window_clk;
     logic                       above_clk;
-    logic                       stage16_clk;
     logic                       stage17_clk;
+    logic                       stage18_clk;
 
     logic [11:0]                read_x;
     logic                       read_last_eol;
@@ -54,8 +54,8 @@ module cce_dither (
     logic [8:0]                 read_word;
     logic [1:0]                 read_request;
 
-    logic [11:0]                write_x16;
     logic [11:0]                write_x17;
+    logic [11:0]                write_x18;
     logic                       write_store;
     logic [1:0]                 write_request;
 
@@ -91,12 +91,14 @@ module cce_dither (
     logic [1:0]                 offset_code;
     logic signed [4:0]          offset;
 
-    logic [2:0][15:0]           base16;
-    logic                       inline_zero16;
-    logic [2:0][4:0]            error17;
+    logic [2:0][15:0]           base17;
+    logic                       inline_zero17;
+    logic [2:0][4:0]            error;
+    logic [2:0][4:0]            error18;
+    logic [1:0][SLOT-1:0]       stored;
 
     // ------------------------------------------------------------------------
-    // Read position, edge 9
+    // Read position, edge 10
     // ------------------------------------------------------------------------
 
     // Both position trackers follow every pixel of the sideband and need no
@@ -131,7 +133,7 @@ module cce_dither (
     end
 
     // ------------------------------------------------------------------------
-    // Previous-line reads, issued at edge 10
+    // Previous-line reads, issued at edge 11
     // ------------------------------------------------------------------------
 
     // A pixel at x = 4w reads word w + 1, and the first pixel of a line reads
@@ -143,16 +145,16 @@ module cce_dither (
     assign read_request[1] = read_trigger && read_word[0];
 
     // ------------------------------------------------------------------------
-    // Current-line writes, issued at edge 18
+    // Current-line writes, issued at edge 19
     // ------------------------------------------------------------------------
 
-    assign write_store = engine_valid[17] && !write_x17[11];
+    assign write_store = engine_valid[18] && !write_x18[11];
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_write
         localparam logic BANK = 1'(bank);
 
-        assign write_request[bank] = write_store && write_x17[2] == BANK
-                                  && (write_x17[1:0] == 2'd3 || write_eol);
+        assign write_request[bank] = write_store && write_x18[2] == BANK
+                                  && (write_x18[1:0] == 2'd3 || write_eol);
 
         for (genvar slot = 0; slot < 4; slot++) begin : g_slot
             logic            slot_clk;
@@ -160,13 +162,13 @@ module cce_dither (
 
             cce_clock_gate u_slot_gate (
                 .clk         (clk),
-                .enable      (write_store && write_x17[2:0] == {BANK, 2'(slot)}),
+                .enable      (write_store && write_x18[2:0] == {BANK, 2'(slot)}),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
 
             always_ff @(posedge slot_clk) begin
-                errors <= error17;
+                errors <= stored[bank];
             end
 
             assign macro_din[bank][16*slot +: 16] = {1'b0, errors};
@@ -203,7 +205,7 @@ module cce_dither (
         );
 
         always_ff @(posedge pin_clk) begin
-            pin_addr  <= write_request[bank] ? write_x17[10:3] : read_addr;
+            pin_addr  <= write_request[bank] ? write_x18[10:3] : read_addr;
             pin_write <= write_request[bank];
             pin_read  <= !write_request[bank];
         end
@@ -256,7 +258,7 @@ module cce_dither (
     end
 
     // ------------------------------------------------------------------------
-    // Merge position and frame, edge 15
+    // Merge position and frame, edge 16
     // ------------------------------------------------------------------------
 
     assign merge_first  = merge_marker_sof || merge_last_eol;
@@ -322,13 +324,13 @@ module cce_dither (
     end
 
     // ------------------------------------------------------------------------
-    // Previous-line window, edge 15
+    // Previous-line window, edge 16
     // ------------------------------------------------------------------------
 
-    // The window holds word w of the pixel at edge 15 and word w + 1. It
+    // The window holds word w of the pixel at edge 16 and word w + 1. It
     // moves on at each x = 4w, taking the new word from the capture register
-    // of its bank, where its read arrived between edges 12 and 14.
-    assign window_shift        = engine_valid[14] && merge_x_next[1:0] == 2'd0 && prior_usable;
+    // of its bank, where its read arrived between edges 13 and 15.
+    assign window_shift        = engine_valid[15] && merge_x_next[1:0] == 2'd0 && prior_usable;
     assign window_current_next = merge_first ? capture_slots[0] : window_next;
 
     cce_clock_gate u_window_gate (
@@ -373,7 +375,7 @@ module cce_dither (
 
     cce_clock_gate u_above_gate (
         .clk         (clk),
-        .enable      (engine_valid[14]),
+        .enable      (engine_valid[15]),
         .test_enable (scan_en),
         .gated_clk   (above_clk)
     );
@@ -385,50 +387,12 @@ module cce_dither (
     end
 
     // ------------------------------------------------------------------------
-    // Edge 16: input plus frame offset plus previous-line term
+    // Edge 17: input plus frame offset plus previous-line term
     // ------------------------------------------------------------------------
 
     assign offset_code = frame + merge_x[1:0] + {merge_y[0], 1'b0};
     assign offset      = $signed({1'b0, offset_code, 2'b00}) - 5'sd6;
 
-    cce_clock_gate u_stage16_gate (
-        .clk         (clk),
-        .enable      (engine_valid[15]),
-        .test_enable (scan_en),
-        .gated_clk   (stage16_clk)
-    );
-
-    for (genvar channel = 0; channel < 3; channel++) begin : g_merge
-        logic signed [4:0]  error_left;
-        logic signed [4:0]  error_middle;
-        logic signed [4:0]  error_right;
-        logic signed [8:0]  above;
-        logic signed [15:0] base;
-
-        assign error_left   = above_left[5*channel +: 5];
-        assign error_middle = above_middle[5*channel +: 5];
-        assign error_right  = above_right[5*channel +: 5];
-
-        assign above = 9'sd3 * 9'(error_right) + 9'sd5 * 9'(error_middle) + 9'(error_left);
-        assign base  = $signed({2'b00, tracked[channel]}) + 16'(offset) + 16'(above >>> 4);
-
-        always_ff @(posedge stage16_clk) begin
-            base16[channel] <= base;
-        end
-    end
-
-    always_ff @(posedge stage16_clk) begin
-        inline_zero16 <= merge_x == 12'd0 || !merge_clean;
-        write_x16     <= merge_x;
-    end
-
-    // ------------------------------------------------------------------------
-    // Edge 17: in-line recursion
-    // ------------------------------------------------------------------------
-
-    // The error of each pixel feeds the next pixel in the same cycle. The
-    // residual is taken from the low bits of the rounded sum, so the loop
-    // holds one carry-propagate add.
     cce_clock_gate u_stage17_gate (
         .clk         (clk),
         .enable      (engine_valid[16]),
@@ -436,42 +400,134 @@ module cce_dither (
         .gated_clk   (stage17_clk)
     );
 
-    for (genvar channel = 0; channel < 3; channel++) begin : g_recursion
-        logic signed [4:0]  error_prior;
-        logic signed [3:0]  carry_in;
-        logic signed [16:0] level;
-        logic signed [16:0] rounded;
-        logic signed [16:0] excess;
-        logic [9:0]         quantized;
-        logic [4:0]         error;
+    // The sum 16 (z + o) + p is formed in one carry-save tree and one
+    // carry-propagate add, and its floor over 16 is the base.
+    for (genvar channel = 0; channel < 3; channel++) begin : g_merge
+        logic signed [4:0]  error_left;
+        logic signed [4:0]  error_middle;
+        logic signed [4:0]  error_right;
+        logic [6:0][19:0]   rows;
+        logic [1:0][19:0]   vectors;
 
-        assign error_prior = inline_zero16 ? 5'sd0 : error17[channel];
-        assign carry_in    = 4'((9'sd7 * 9'(error_prior)) >>> 4);
-        assign level       = 17'($signed(base16[channel])) + 17'(carry_in);
-        assign rounded     = 17'($signed(base16[channel])) + 17'(carry_in) + 17'sd8;
-        assign excess      = 17'($signed(base16[channel])) + 17'(carry_in) - 17'sd16368;
+        assign error_left   = above_left[5*channel +: 5];
+        assign error_middle = above_middle[5*channel +: 5];
+        assign error_right  = above_right[5*channel +: 5];
 
-        always_comb begin
-            if (rounded < 17'sd0) begin
-                quantized = 10'd0;
-                error     = (level < -17'sd16) ? 5'b10000 : level[4:0];
-            end else if (rounded[16:14] != 3'd0) begin
-                quantized = 10'd1023;
-                error     = (excess > 17'sd15) ? 5'b01111 : excess[4:0];
-            end else begin
-                quantized = rounded[13:4];
-                error     = {!rounded[3], !rounded[3], rounded[2:0]};
-            end
-        end
+        assign rows[0] = {2'b00, tracked[channel], 4'd0};
+        assign rows[1] = 20'(offset) << 4;
+        assign rows[2] = 20'(error_right);
+        assign rows[3] = 20'(error_right) << 1;
+        assign rows[4] = 20'(error_middle);
+        assign rows[5] = 20'(error_middle) << 2;
+        assign rows[6] = 20'(error_left);
+
+        cce_carry_save #(
+            .ROWS    (7),
+            .WIDTH   (20),
+            .VECTORS (2)
+        ) u_tree (
+            .rows    (rows),
+            .vectors (vectors)
+        );
 
         always_ff @(posedge stage17_clk) begin
-            dithered[10*channel +: 10] <= quantized;
-            error17[channel]           <= error;
+            base17[channel] <= 16'((vectors[0] + vectors[1]) >> 4);
         end
     end
 
     always_ff @(posedge stage17_clk) begin
-        write_x17 <= write_x16;
+        inline_zero17 <= merge_x == 12'd0 || !merge_clean;
+        write_x17     <= merge_x;
+    end
+
+    // ------------------------------------------------------------------------
+    // Edge 18: in-line recursion
+    // ------------------------------------------------------------------------
+
+    // The error of each pixel feeds the next pixel in the same cycle. The
+    // in-line term only moves the base by 1 to 14 units, so the loop holds
+    // a 4-bit add of the low base bits. Its carry picks the quotient and
+    // the clamp flags, which are prepared for both upper values from the
+    // registered base outside the loop.
+    cce_clock_gate u_stage18_gate (
+        .clk         (clk),
+        .enable      (engine_valid[17]),
+        .test_enable (scan_en),
+        .gated_clk   (stage18_clk)
+    );
+
+    for (genvar channel = 0; channel < 3; channel++) begin : g_recursion
+        logic [1:0][12:0]   upper;
+        logic [1:0]         negative;
+        logic [1:0]         minus_one;
+        logic [1:0]         saturated;
+        logic [1:0]         at_limit;
+        logic signed [4:0]  error_prior;
+        logic signed [3:0]  carry_in;
+        logic [4:0]         step;
+        logic               carry;
+        logic [3:0]         residual;
+        logic [9:0]         quantized;
+        logic [4:0]         residual_error;
+
+        // Quotient candidates
+        assign upper[0] = 13'($signed(base17[channel][15:4]));
+        assign upper[1] = upper[0] + 13'd1;
+
+        for (genvar choice = 0; choice < 2; choice++) begin : g_choice
+            assign negative[choice]  = upper[choice][12];
+            assign minus_one[choice] = upper[choice] == '1;
+            assign saturated[choice] = !upper[choice][12] && upper[choice][11:10] != 2'b00;
+            assign at_limit[choice]  = upper[choice] == 13'd1024;
+        end
+
+        // Loop
+        assign error_prior = inline_zero17 ? 5'sd0 : error18[channel];
+        assign carry_in    = 4'((9'sd7 * 9'(error_prior)) >>> 4);
+        assign step        = {1'b0, base17[channel][3:0]} + {1'b0, !carry_in[3], carry_in[2:0]};
+        assign carry       = step[4];
+        assign residual    = step[3:0];
+
+        always_comb begin
+            if (negative[carry]) begin
+                quantized      = 10'd0;
+                residual_error = (minus_one[carry] && residual[3]) ? {2'b10, residual[2:0]} : 5'b10000;
+            end else if (saturated[carry]) begin
+                quantized      = 10'd1023;
+                residual_error = (at_limit[carry] && !residual[3]) ? {2'b01, residual[2:0]} : 5'b01111;
+            end else begin
+                quantized      = upper[carry][9:0];
+                residual_error = {!residual[3], !residual[3], residual[2:0]};
+            end
+        end
+
+        assign error[channel] = residual_error;
+
+        always_ff @(posedge stage18_clk) begin
+            dithered[10*channel +: 10] <= quantized;
+            error18[channel]           <= error[channel];
+        end
+    end
+
+    always_ff @(posedge stage18_clk) begin
+        write_x18 <= write_x17;
+    end
+
+    // Each bank keeps its own copy of the new errors for the line store, so
+    // that the loop register drives only the loop.
+    for (genvar bank = 0; bank < 2; bank++) begin : g_store
+        logic store_clk;
+
+        cce_clock_gate u_store_gate (
+            .clk         (clk),
+            .enable      (engine_valid[17]),
+            .test_enable (scan_en),
+            .gated_clk   (store_clk)
+        );
+
+        always_ff @(posedge store_clk) begin
+            stored[bank] <= error;
+        end
     end
 
 endmodule

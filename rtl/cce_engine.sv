@@ -130,8 +130,16 @@ module cce_engine
     assign engine_valid = {stage_valid & ~stage_bypass, pixel_engine};
 
     // Table accesses wait until the last engine pixel has passed the
-    // tracking table read
-    assign engine_busy = |engine_valid[12:1];
+    // tracking table read. The flag is registered from the stage bits one
+    // edge earlier, which gives exactly |engine_valid[13:1] without a wide
+    // OR in front of WRITABLE, whose users sit across the block.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            engine_busy <= 1'b0;
+        end else begin
+            engine_busy <= |engine_valid[12:0];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Table access
@@ -179,7 +187,7 @@ module cce_engine
         .clk          (clk),
         .reset        (reset),
         .scan_en      (scan_en),
-        .engine_valid (engine_valid[9:4]),
+        .engine_valid (engine_valid[10:4]),
         .shaped       (shaped),
         .cfg_select   (cfg_accept && cfg_table[3]),
         .cfg_write    (cfg_write),
@@ -203,22 +211,23 @@ module cce_engine
         localparam int MACRO = MACRO_TRK_R + 2 - channel;
 
         cce_tracking u_tracking (
-            .clk          (clk),
-            .reset        (reset),
-            .scan_en      (scan_en),
-            .engine_valid (engine_valid[14:10]),
-            .interpolated (interpolated[channel]),
-            .cfg_select   (cfg_accept && cfg_table == TABLE_TRK_R + 4'(2 - channel)),
-            .cfg_write    (cfg_write),
-            .cfg_addr     (cfg_addr),
-            .bist_capture (bist_capture[MACRO]),
-            .macro_men    (table_men[MACRO]),
-            .macro_wen    (table_wen[MACRO]),
-            .macro_ren    (table_ren[MACRO]),
-            .macro_addr   (table_addr[MACRO]),
-            .macro_dout   (table_dout[MACRO]),
-            .capture      (table_rdata[MACRO]),
-            .tracked      (tracked[channel])
+            .clk           (clk),
+            .reset         (reset),
+            .scan_en       (scan_en),
+            .lattice_valid (engine_valid[10]),
+            .interpolated  (interpolated[channel]),
+            .engine_valid  (engine_valid[15:12]),
+            .cfg_select    (cfg_accept && cfg_table == TABLE_TRK_R + 4'(2 - channel)),
+            .cfg_write     (cfg_write),
+            .cfg_addr      (cfg_addr),
+            .bist_capture  (bist_capture[MACRO]),
+            .macro_men     (table_men[MACRO]),
+            .macro_wen     (table_wen[MACRO]),
+            .macro_ren     (table_ren[MACRO]),
+            .macro_addr    (table_addr[MACRO]),
+            .macro_dout    (table_dout[MACRO]),
+            .capture       (table_rdata[MACRO]),
+            .tracked       (tracked[channel])
         );
     end
 
@@ -230,17 +239,17 @@ module cce_engine
         .clk                 (clk),
         .reset               (reset),
         .scan_en             (scan_en),
-        .read_marker_valid   (stage_valid[8]),
-        .read_marker_sof     (stage_sof[8]),
-        .read_marker_eol     (stage_eol[8]),
-        .read_marker_bypass  (stage_bypass[8]),
-        .read_engine_valid   (engine_valid[9]),
-        .merge_marker_valid  (stage_valid[14]),
-        .merge_marker_sof    (stage_sof[14]),
-        .merge_marker_eol    (stage_eol[14]),
-        .merge_marker_bypass (stage_bypass[14]),
-        .engine_valid        (engine_valid[17:14]),
-        .write_eol           (stage_eol[17]),
+        .read_marker_valid   (stage_valid[9]),
+        .read_marker_sof     (stage_sof[9]),
+        .read_marker_eol     (stage_eol[9]),
+        .read_marker_bypass  (stage_bypass[9]),
+        .read_engine_valid   (engine_valid[10]),
+        .merge_marker_valid  (stage_valid[15]),
+        .merge_marker_sof    (stage_sof[15]),
+        .merge_marker_eol    (stage_eol[15]),
+        .merge_marker_bypass (stage_bypass[15]),
+        .engine_valid        (engine_valid[18:15]),
+        .write_eol           (stage_eol[18]),
         .tracked             (tracked),
         .bist_capture        (bist_capture[MACRO_DTH_0 +: 2]),
         .macro_men           (dither_men),

@@ -9,7 +9,7 @@ module cce_lattice
     input  logic                reset,
     input  logic                scan_en,
 
-    input  logic [9:4]          engine_valid,
+    input  logic [10:4]         engine_valid,
     input  logic [2:0][17:0]    shaped,
 
     input  logic                cfg_select,
@@ -28,18 +28,23 @@ module cce_lattice
     output logic [2:0][18:0]    interpolated
 );
 
-    localparam int F       = LATTICE_FRAC_BITS;
-    localparam int PRODUCT = 17 + F;
-    localparam int TOTAL   = 20 + F;
+    localparam int F = LATTICE_FRAC_BITS;
+
+    // The result keeps bits F + 18 down to F of the sum, so the sum is
+    // formed modulo 2^(F + 19)
+    localparam int TOTAL  = F + 19;
+    localparam int DIGITS = F / 2 + 1;
+    localparam int ROWS   = 3 * DIGITS + 2;
+
+    // Each radix-4 partial-product row is stored with its sign bit
+    // inverted, which adds 2^17 at its weight. The constant row takes those
+    // offsets back out and adds the rounding term.
+    localparam logic [TOTAL-1:0] OFFSETS  = (TOTAL'(1) << 17) * ((TOTAL'(1) << (2 * DIGITS)) - TOTAL'(1));
+    localparam logic [TOTAL-1:0] CONSTANT = (TOTAL'(1) << (F - 1)) - OFFSETS;
 
     // Channel 2 is red, 1 green, 0 blue, as in the pixel word
 
     logic                             address_clk;
-    logic                             stage6_clk;
-    logic                             stage7_clk;
-    logic                             stage8_clk;
-    logic                             stage9_clk;
-    logic                             stage10_clk;
 
     logic [2:0][15:0]                 linear;
     logic [2:0][2:0]                  index;
@@ -56,24 +61,6 @@ module cce_lattice
     logic                             macro_write;
     logic                             macro_read;
     logic [7:0]                       read_sampled;
-
-    logic [2:0][2:0]                  select5;
-    logic [2:0][2:0]                  select6;
-    logic [2:0][2:0]                  select7;
-    logic [2:0][F-1:0]                fraction5;
-    logic [2:0][F-1:0]                fraction6;
-    logic [2:0][F-1:0]                fraction7;
-    logic [2:0][F-1:0]                fraction8;
-
-    logic [47:0]                      corner000;
-    logic [47:0]                      corner111;
-    logic [47:0]                      vertex1;
-    logic [47:0]                      vertex2;
-
-    logic [2:0][2:0][16:0]            difference;
-    logic [2:0][15:0]                 origin8;
-    logic [2:0][2:0][PRODUCT-1:0]     product;
-    logic [2:0][15:0]                 origin9;
 
     // ------------------------------------------------------------------------
     // Edge 5: bank addresses and tetrahedron select
@@ -160,8 +147,6 @@ module cce_lattice
         end
         macro_write <= !engine_valid[4] && cfg_write;
         macro_read  <= engine_valid[4] || !cfg_write;
-        select5     <= {parity ^ offset2, parity ^ offset1, parity};
-        fraction5   <= sorted;
     end
 
     always_ff @(posedge clk) begin
@@ -180,18 +165,6 @@ module cce_lattice
     // ------------------------------------------------------------------------
     // Edges 6 and 7: read and capture
     // ------------------------------------------------------------------------
-
-    cce_clock_gate u_stage6_gate (
-        .clk         (clk),
-        .enable      (engine_valid[5]),
-        .test_enable (scan_en),
-        .gated_clk   (stage6_clk)
-    );
-
-    always_ff @(posedge stage6_clk) begin
-        select6   <= select5;
-        fraction6 <= fraction5;
-    end
 
     always_ff @(posedge clk) begin
         read_sampled <= macro_men & {8{macro_read}};
@@ -215,91 +188,240 @@ module cce_lattice
         assign capture[bank] = data;
     end
 
-    cce_clock_gate u_stage7_gate (
-        .clk         (clk),
-        .enable      (engine_valid[6]),
-        .test_enable (scan_en),
-        .gated_clk   (stage7_clk)
-    );
-
-    always_ff @(posedge stage7_clk) begin
-        select7   <= select6;
-        fraction7 <= fraction6;
-    end
-
     // ------------------------------------------------------------------------
-    // Edge 8: vertices and differences
+    // Output channels, edges 5 to 11
     // ------------------------------------------------------------------------
 
-    assign corner000 = capture[select7[0]];
-    assign corner111 = capture[~select7[0]];
-    assign vertex1   = capture[select7[1]];
-    assign vertex2   = capture[select7[2]];
+    // Each output channel carries its own copy of the tetrahedron select and
+    // of the sorted fractions from edge 5 on, behind its own clock gates,
+    // so that no register drives the multipliers of two channels. The
+    // separate gates also keep synthesis from merging the copies.
+    for (genvar channel = 0; channel < 3; channel++) begin : g_channel
+        logic                        stage5_clk;
+        logic                        stage6_clk;
+        logic                        stage7_clk;
+        logic                        stage8_clk;
+        logic                        stage9_clk;
+        logic                        stage10_clk;
+        logic                        stage11_clk;
 
-    cce_clock_gate u_stage8_gate (
-        .clk         (clk),
-        .enable      (engine_valid[7]),
-        .test_enable (scan_en),
-        .gated_clk   (stage8_clk)
-    );
+        logic [2:0][2:0]             select5;
+        logic [2:0][2:0]             select6;
+        logic [2:0]                  select7_half;
+        logic [2:0][1:0]             select7_a;
+        logic [2:0][1:0]             select7_b;
+        logic [2:0][F-1:0]           fraction5;
+        logic [2:0][F-1:0]           fraction6;
+        logic [2:0][F-1:0]           fraction7;
+        logic [2:0][F-1:0]           fraction8;
 
-    always_ff @(posedge stage8_clk) begin
-        for (int channel = 0; channel < 3; channel++) begin
-            difference[channel][2] <= {1'b0, vertex1[16*channel +: 16]}   - {1'b0, corner000[16*channel +: 16]};
-            difference[channel][1] <= {1'b0, vertex2[16*channel +: 16]}   - {1'b0, vertex1[16*channel +: 16]};
-            difference[channel][0] <= {1'b0, corner111[16*channel +: 16]} - {1'b0, vertex2[16*channel +: 16]};
-            origin8[channel]       <= corner000[16*channel +: 16];
+        logic [3:0][15:0]            from_a;
+        logic [3:0][15:0]            from_b;
+        logic [15:0]                 corner000;
+        logic [15:0]                 vertex1;
+        logic [15:0]                 vertex2;
+        logic [15:0]                 corner111;
+
+        logic [2:0][DIGITS-1:0]      negative;
+        logic [2:0][DIGITS-1:0]      one;
+        logic [2:0][DIGITS-1:0]      two;
+        logic [2:0][DIGITS-1:0]      negative9;
+        logic [2:0][DIGITS-1:0]      one9;
+        logic [2:0][DIGITS-1:0]      two9;
+        logic [2:0][16:0]            difference;
+        logic [15:0]                 origin9;
+
+        logic [ROWS-1:0][TOTAL-1:0]  rows;
+        logic [3:0][TOTAL-1:0]       vectors;
+        logic [3:0][TOTAL-1:0]       vectors10;
+        logic [1:0][TOTAL-1:0]       final_vectors;
+        logic [18:0]                 result;
+
+        // Select and fractions, edges 5 and 6
+        cce_clock_gate u_stage5_gate (
+            .clk         (clk),
+            .enable      (engine_valid[4]),
+            .test_enable (scan_en),
+            .gated_clk   (stage5_clk)
+        );
+
+        always_ff @(posedge stage5_clk) begin
+            select5   <= {parity ^ offset2, parity ^ offset1, parity};
+            fraction5 <= sorted;
         end
-        fraction8 <= fraction7;
-    end
 
-    // ------------------------------------------------------------------------
-    // Edge 9: products
-    // ------------------------------------------------------------------------
+        cce_clock_gate u_stage6_gate (
+            .clk         (clk),
+            .enable      (engine_valid[5]),
+            .test_enable (scan_en),
+            .gated_clk   (stage6_clk)
+        );
 
-    cce_clock_gate u_stage9_gate (
-        .clk         (clk),
-        .enable      (engine_valid[8]),
-        .test_enable (scan_en),
-        .gated_clk   (stage9_clk)
-    );
+        always_ff @(posedge stage6_clk) begin
+            select6   <= select5;
+            fraction6 <= fraction5;
+        end
 
-    always_ff @(posedge stage9_clk) begin
-        for (int channel = 0; channel < 3; channel++) begin
-            for (int term = 0; term < 3; term++) begin
-                product[channel][term] <= PRODUCT'($signed(difference[channel][term])
-                                                   * $signed({1'b0, fraction8[term]}));
+        // Edge 7: the bank select splits into the cluster half (bank bit 2)
+        // and the bank inside each half, with one copy for channel A and one
+        // for channel B. Keep holds the two equal copies apart.
+        cce_clock_gate u_stage7_gate (
+            .clk         (clk),
+            .enable      (engine_valid[6]),
+            .test_enable (scan_en),
+            .gated_clk   (stage7_clk)
+        );
+
+        always_ff @(posedge stage7_clk) begin
+            select7_half <= {select6[2][2], select6[1][2], select6[0][2]};
+            fraction7    <= fraction6;
+        end
+
+        (* keep *)
+        always_ff @(posedge stage7_clk) begin
+            select7_a <= {select6[2][1:0], select6[1][1:0], select6[0][1:0]};
+            select7_b <= {select6[2][1:0], select6[1][1:0], select6[0][1:0]};
+        end
+
+        // Edge 8: vertices, first inside each half, then between the halves
+        assign from_a[0] = capture[{1'b0, select7_a[0]}][16*channel +: 16];
+        assign from_a[1] = capture[{1'b0, select7_a[1]}][16*channel +: 16];
+        assign from_a[2] = capture[{1'b0, select7_a[2]}][16*channel +: 16];
+        assign from_a[3] = capture[{1'b0, ~select7_a[0]}][16*channel +: 16];
+
+        assign from_b[0] = capture[{1'b1, select7_b[0]}][16*channel +: 16];
+        assign from_b[1] = capture[{1'b1, select7_b[1]}][16*channel +: 16];
+        assign from_b[2] = capture[{1'b1, select7_b[2]}][16*channel +: 16];
+        assign from_b[3] = capture[{1'b1, ~select7_b[0]}][16*channel +: 16];
+
+        cce_clock_gate u_stage8_gate (
+            .clk         (clk),
+            .enable      (engine_valid[7]),
+            .test_enable (scan_en),
+            .gated_clk   (stage8_clk)
+        );
+
+        // Corner c111 lies in the other half from c000
+        always_ff @(posedge stage8_clk) begin
+            corner000 <= select7_half[0] ? from_b[0] : from_a[0];
+            vertex1   <= select7_half[1] ? from_b[1] : from_a[1];
+            vertex2   <= select7_half[2] ? from_b[2] : from_a[2];
+            corner111 <= select7_half[0] ? from_a[3] : from_b[3];
+            fraction8 <= fraction7;
+        end
+
+        // Edge 9: differences and radix-4 digits of the fractions. Digit k
+        // is -2 b(2k+1) + b(2k) + b(2k-1), and the top digit is never
+        // negative because the fraction is unsigned.
+        for (genvar term = 0; term < 3; term++) begin : g_digits
+            logic [2*DIGITS:0] padded;
+
+            assign padded = (2 * DIGITS + 1)'({fraction8[term], 1'b0});
+
+            for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+                logic [2:0] bits;
+
+                assign bits = padded[2*digit +: 3];
+
+                assign negative[term][digit] = bits[2] && !(bits[1] && bits[0]);
+                assign one[term][digit]      = bits[1] ^ bits[0];
+                assign two[term][digit]      = bits[2] ? !bits[1] && !bits[0] : bits[1] && bits[0];
             end
         end
-        origin9 <= origin8;
-    end
 
-    // ------------------------------------------------------------------------
-    // Edge 10: sum and round
-    // ------------------------------------------------------------------------
+        cce_clock_gate u_stage9_gate (
+            .clk         (clk),
+            .enable      (engine_valid[8]),
+            .test_enable (scan_en),
+            .gated_clk   (stage9_clk)
+        );
 
-    cce_clock_gate u_stage10_gate (
-        .clk         (clk),
-        .enable      (engine_valid[9]),
-        .test_enable (scan_en),
-        .gated_clk   (stage10_clk)
-    );
+        always_ff @(posedge stage9_clk) begin
+            difference[2] <= {1'b0, vertex1}   - {1'b0, corner000};
+            difference[1] <= {1'b0, vertex2}   - {1'b0, vertex1};
+            difference[0] <= {1'b0, corner111} - {1'b0, vertex2};
+            origin9       <= corner000;
+            negative9     <= negative;
+            one9          <= one;
+            two9          <= two;
+        end
 
-    // The clamp to 0 .. 65535 is applied by the tracking unit
-    for (genvar channel = 0; channel < 3; channel++) begin : g_sum
-        logic signed [TOTAL-1:0] total;
+        // Edge 10: products, origin and rounding in carry-save form. A
+        // negative digit is the inverted multiple plus one, and that one
+        // goes into the free low bits of the next row of its term. The tree
+        // stops at four vectors and its last two levels run at edge 11,
+        // because the placed tree spans the way to the tracking tables.
+        for (genvar term = 0; term < 3; term++) begin : g_term
+            logic [17:0] single;
+            logic [17:0] double;
 
-        // The origin joins at weight 2^F, which gives the same floor as
-        // adding it after the shift
-        assign total = TOTAL'($signed(product[channel][2]))
-                     + TOTAL'($signed(product[channel][1]))
-                     + TOTAL'($signed(product[channel][0]))
-                     + $signed({4'b0000, origin9[channel], F'(0)})
-                     + $signed(TOTAL'(1) <<< (F - 1));
+            assign single = {difference[term][16], difference[term]};
+            assign double = {difference[term], 1'b0};
+
+            for (genvar digit = 0; digit < DIGITS; digit++) begin : g_row
+                logic [17:0] multiple;
+                logic [17:0] signed_multiple;
+                logic [17:0] partial;
+
+                assign multiple        = (single & {18{one9[term][digit]}}) | (double & {18{two9[term][digit]}});
+                assign signed_multiple = multiple ^ {18{negative9[term][digit]}};
+                assign partial         = {!signed_multiple[17], signed_multiple[16:0]};
+
+                if (digit == 0) begin : g_first
+                    assign rows[DIGITS*term] = TOTAL'(partial);
+                end else begin : g_next
+                    assign rows[DIGITS*term + digit] = (TOTAL'(partial) << (2 * digit))
+                                                     | (TOTAL'(negative9[term][digit-1]) << (2 * digit - 2));
+                end
+            end
+        end
+
+        assign rows[3*DIGITS]     = TOTAL'({origin9, F'(0)});
+        assign rows[3*DIGITS + 1] = CONSTANT;
+
+        cce_carry_save #(
+            .ROWS    (ROWS),
+            .WIDTH   (TOTAL),
+            .VECTORS (4)
+        ) u_tree (
+            .rows    (rows),
+            .vectors (vectors)
+        );
+
+        cce_clock_gate u_stage10_gate (
+            .clk         (clk),
+            .enable      (engine_valid[9]),
+            .test_enable (scan_en),
+            .gated_clk   (stage10_clk)
+        );
 
         always_ff @(posedge stage10_clk) begin
-            interpolated[channel] <= 19'(total >>> F);
+            vectors10 <= vectors;
         end
+
+        // Edge 11: last compression, carry-propagate add and shift. The
+        // clamp to 0 .. 65535 is applied by the tracking unit.
+        cce_carry_save #(
+            .ROWS    (4),
+            .WIDTH   (TOTAL),
+            .VECTORS (2)
+        ) u_final (
+            .rows    (vectors10),
+            .vectors (final_vectors)
+        );
+
+        cce_clock_gate u_stage11_gate (
+            .clk         (clk),
+            .enable      (engine_valid[10]),
+            .test_enable (scan_en),
+            .gated_clk   (stage11_clk)
+        );
+
+        always_ff @(posedge stage11_clk) begin
+            result <= 19'((final_vectors[0] + final_vectors[1]) >> F);
+        end
+
+        assign interpolated[channel] = result;
     end
 
 endmodule

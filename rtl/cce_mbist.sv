@@ -13,12 +13,12 @@ module cce_mbist (
     output logic                test_enabled,
     output logic                pixel_hold,
 
-    output logic                bist_en,
-    output logic                bist_men,
-    output logic                bist_wen,
-    output logic                bist_ren,
-    output logic [7:0]          bist_addr,
-    output logic [63:0]         bist_din,
+    output logic [15:0]         bist_en,
+    output logic [15:0]         bist_men,
+    output logic [15:0]         bist_wen,
+    output logic [15:0]         bist_ren,
+    output logic [15:0][7:0]    bist_addr,
+    output logic [15:0][63:0]   bist_din,
     output logic [15:0]         bist_capture,
 
     input  logic [5:0][31:0]    table_rdata,
@@ -49,11 +49,12 @@ module cce_mbist (
     logic [2:0]  element;
     logic [7:0]  address;
     logic        phase;
-    logic [1:0]  pattern;
+    logic        launch_strobe;
     logic        capture_strobe;
-    logic [1:0]  capture_pattern;
     logic        compare_strobe;
-    logic [1:0]  compare_pattern;
+    logic        fold_strobe;
+    logic [1:0]  launch_pattern;
+    logic [1:0]  capture_pattern;
 
     logic        single;
     logic        descending;
@@ -63,7 +64,8 @@ module cce_mbist (
     logic        address_last;
     logic        element_last;
     logic [2:0]  element_next;
-    logic [63:0] expected;
+    logic        enable_run;
+    logic        enable_bist;
     logic [15:0] mismatch;
 
     // ------------------------------------------------------------------------
@@ -147,7 +149,7 @@ module cce_mbist (
                 end
                 FINISH: begin
                     count <= count + 6'd1;
-                    if (count == 6'd3) begin
+                    if (count == 6'd4) begin
                         state      <= DONE;
                         mbist_done <= 1'b1;
                         mbist_fail <= mbist_fails != 16'd0;
@@ -156,10 +158,12 @@ module cce_mbist (
                 LEAVE: state <= IDLE;
                 default: ;
             endcase
+        end
 
-            if (compare_strobe && (state == RUN || state == FINISH)) begin
-                mbist_fails <= mbist_fails | mismatch;
-            end
+        // The fold was qualified one edge earlier, so a test stopped at this
+        // edge still keeps the result of its last compare
+        if (!reset && fold_strobe) begin
+            mbist_fails <= mbist_fails | mismatch;
         end
     end
 
@@ -167,69 +171,107 @@ module cce_mbist (
     // Macro BIST ports
     // ------------------------------------------------------------------------
 
+    assign enable_run  = state == RUN && enable_q;
+    assign enable_bist = state == RUN || state == FINISH || state == DONE
+                      || state == DRAIN && count == DRAIN_CYCLES - 6'd1 && enable_q;
+
+    // Every macro has its own port and compare registers, placed at its pins,
+    // so that no BIST register drives pins across the block. The copies have
+    // equal inputs, and keep stops synthesis from merging them.
+    //
     // A_BIST_EN rises one edge before the first access and falls one edge
     // after the last, and a reset clears it one edge after A_BIST_MEN, so
     // every macro sees an idle cycle on each side of the change.
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            bist_men <= 1'b0;
-        end else begin
-            bist_men <= state == RUN && enable_q;
+    for (genvar m = 0; m < 16; m++) begin : g_macro
+        logic       port_en;
+        logic       port_men;
+        logic       port_wen;
+        logic       port_ren;
+        logic [7:0] port_addr;
+        logic [1:0] pattern;
+        logic       capture_enable;
+        logic [1:0] compare_pattern;
+        logic       failed;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                port_men       <= 1'b0;
+                capture_enable <= 1'b0;
+            end else begin
+                port_men       <= enable_run;
+                capture_enable <= port_men && port_ren;
+            end
         end
-    end
 
-    always_ff @(posedge clk) begin
-        if (reset_q) begin
-            bist_en <= 1'b0;
-        end else if (!reset) begin
-            bist_en <= state == RUN || state == FINISH || state == DONE
-                    || state == DRAIN && count == DRAIN_CYCLES - 6'd1 && enable_q;
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (reset_q) begin
+                port_en <= 1'b0;
+            end else if (!reset) begin
+                port_en <= enable_bist;
+            end
         end
-    end
 
-    always_ff @(posedge clk) begin
-        bist_wen  <= state == RUN && write_op;
-        bist_ren  <= state == RUN && !write_op;
-        bist_addr <= address;
-        pattern   <= op_pattern;
-    end
+        (* keep *)
+        always_ff @(posedge clk) begin
+            port_wen        <= state == RUN && write_op;
+            port_ren        <= state == RUN && !write_op;
+            port_addr       <= address;
+            pattern         <= op_pattern;
+            compare_pattern <= capture_pattern;
+        end
 
-    assign bist_din = {32{pattern}};
+        assign bist_en[m]      = port_en;
+        assign bist_men[m]     = port_men;
+        assign bist_wen[m]     = port_wen;
+        assign bist_ren[m]     = port_ren;
+        assign bist_addr[m]    = port_addr;
+        assign bist_din[m]     = {32{pattern}};
+        assign bist_capture[m] = capture_enable;
+
+        // Compare, one edge after the capture register is loaded
+        if (m < 6) begin : g_table
+            always_ff @(posedge clk) begin
+                failed <= table_rdata[m] != {16{compare_pattern}};
+            end
+        end else if (m < 8) begin : g_dither
+            always_ff @(posedge clk) begin
+                failed <= dither_rdata[m - 6] != {32{compare_pattern}};
+            end
+        end else begin : g_lattice
+            always_ff @(posedge clk) begin
+                failed <= lattice_rdata[m - 8] != {24{compare_pattern}};
+            end
+        end
+
+        assign mismatch[m] = failed;
+    end
 
     // ------------------------------------------------------------------------
     // Read compare
     // ------------------------------------------------------------------------
 
     // Launch at edge k, macro at k + 1, capture register at k + 2, compare
-    // at k + 3
+    // at k + 3, fold into the fail bits at k + 4
     always_ff @(posedge clk) begin
         if (reset) begin
+            launch_strobe  <= 1'b0;
             capture_strobe <= 1'b0;
             compare_strobe <= 1'b0;
+            fold_strobe    <= 1'b0;
         end else begin
-            capture_strobe <= bist_men && bist_ren;
+            launch_strobe  <= enable_run && !write_op;
+            capture_strobe <= launch_strobe;
             compare_strobe <= capture_strobe;
+            fold_strobe    <= compare_strobe && enable_q && (state == RUN || state == FINISH);
         end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
-        capture_pattern <= pattern;
-        compare_pattern <= capture_pattern;
-    end
-
-    assign bist_capture = {16{capture_strobe}};
-    assign expected     = {32{compare_pattern}};
-
-    always_comb begin
-        for (int m = 0; m < 6; m++) begin
-            mismatch[m] = table_rdata[m] != expected[31:0];
-        end
-        for (int m = 0; m < 2; m++) begin
-            mismatch[6 + m] = dither_rdata[m] != expected;
-        end
-        for (int m = 0; m < 8; m++) begin
-            mismatch[8 + m] = lattice_rdata[m] != expected[47:0];
-        end
+        launch_pattern  <= op_pattern;
+        capture_pattern <= launch_pattern;
     end
 
     // ------------------------------------------------------------------------

@@ -44,7 +44,7 @@ module cce_output
     logic                 output_clk;
 
     // ------------------------------------------------------------------------
-    // Sideband, edges 1 to 17
+    // Sideband, edges 1 to LATENCY - 1
     // ------------------------------------------------------------------------
 
     assign valid  = {valid_q, pixel_valid};
@@ -94,7 +94,7 @@ module cce_output
     assign stage_bypass = bypass_q;
 
     // ------------------------------------------------------------------------
-    // Output register, edge 18
+    // Output register, edge LATENCY
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin

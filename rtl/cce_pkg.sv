@@ -12,7 +12,7 @@ package cce_pkg;
     localparam int LATTICE_FRAC_BITS = 9;
 
     // Edges from the input register to the output register
-    localparam int LATENCY = 18;
+    localparam int LATENCY = 19;
 
     // Cycles without a valid pixel before a bypass request is taken
     localparam int IDLE_SWITCH_CYCLES = 1024;

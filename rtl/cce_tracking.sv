@@ -7,8 +7,9 @@ module cce_tracking (
     input  logic         reset,
     input  logic         scan_en,
 
-    input  logic [14:10] engine_valid,
+    input  logic         lattice_valid,
     input  logic [18:0]  interpolated,
+    input  logic [15:12] engine_valid,
 
     input  logic         cfg_select,
     input  logic         cfg_write,
@@ -25,12 +26,18 @@ module cce_tracking (
     output logic [13:0]  tracked
 );
 
+    // Every row of the product keeps its sign bit inverted, which adds 2^15
+    // to it. The constant row takes those offsets back out and adds the
+    // rounding term.
+    localparam logic [28:0] OFFSETS  = (29'd1 << 26) - (29'd1 << 15);
+    localparam logic [28:0] CONSTANT = 29'd1024 - OFFSETS;
+
     logic        address_clk;
-    logic        stage12_clk;
     logic        stage13_clk;
-    logic        capture_clk;
     logic        stage14_clk;
+    logic        capture_clk;
     logic        stage15_clk;
+    logic        stage16_clk;
 
     logic [15:0] level;
     logic [3:0]  leading;
@@ -38,20 +45,21 @@ module cce_tracking (
     logic [7:0]  entry;
     logic [10:0] fraction;
 
+    logic        address_valid;
     logic        read_sampled;
-    logic [10:0] fraction11;
     logic [10:0] fraction12;
     logic [10:0] fraction13;
+    logic [10:0] fraction14;
 
-    logic signed [15:0] slope;
-    logic signed [26:0] product;
-    logic signed [26:0] product14;
-    logic [15:0]        value14;
-    logic signed [28:0] total;
+    logic [12:0][28:0] rows;
+    logic [1:0][28:0]  vectors;
+    logic [28:0]       sum15;
+    logic [28:0]       carry15;
+    logic [28:0]       total;
     logic signed [17:0] sum;
 
     // ------------------------------------------------------------------------
-    // Edge 11: octave index and fraction
+    // Edge 12: octave index and fraction
     // ------------------------------------------------------------------------
 
     // Lattice result clamped to 0 .. 65535
@@ -89,46 +97,48 @@ module cce_tracking (
         end
     end
 
+    // Each table registers its own copy of the stage valid bit from the
+    // lattice output, because the sideband register reaches all three tables
+    // and the dither. The copy equals engine_valid[11] on every edge, and
+    // keep stops synthesis from merging the three copies.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            address_valid <= 1'b0;
+        end else begin
+            address_valid <= lattice_valid;
+        end
+    end
+
     cce_clock_gate u_address_gate (
         .clk         (clk),
-        .enable      (engine_valid[10] || cfg_select),
+        .enable      (address_valid || cfg_select),
         .test_enable (scan_en),
         .gated_clk   (address_clk)
     );
 
     // A pixel wins over a table access on the same edge
     always_ff @(posedge address_clk) begin
-        macro_addr <= engine_valid[10] ? entry : cfg_addr;
-        macro_wen  <= !engine_valid[10] && cfg_write;
-        macro_ren  <= engine_valid[10] || !cfg_write;
-        fraction11 <= fraction;
+        macro_addr <= address_valid ? entry : cfg_addr;
+        macro_wen  <= !address_valid && cfg_write;
+        macro_ren  <= address_valid || !cfg_write;
+        fraction12 <= fraction;
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
             macro_men <= 1'b0;
         end else begin
-            macro_men <= engine_valid[10] || cfg_select;
+            macro_men <= address_valid || cfg_select;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Edges 12 and 13: read and capture
+    // Edges 13 and 14: read and capture
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
         read_sampled <= macro_men && macro_ren;
-    end
-
-    cce_clock_gate u_stage12_gate (
-        .clk         (clk),
-        .enable      (engine_valid[11]),
-        .test_enable (scan_en),
-        .gated_clk   (stage12_clk)
-    );
-
-    always_ff @(posedge stage12_clk) begin
-        fraction12 <= fraction11;
     end
 
     cce_clock_gate u_stage13_gate (
@@ -140,6 +150,17 @@ module cce_tracking (
 
     always_ff @(posedge stage13_clk) begin
         fraction13 <= fraction12;
+    end
+
+    cce_clock_gate u_stage14_gate (
+        .clk         (clk),
+        .enable      (engine_valid[13]),
+        .test_enable (scan_en),
+        .gated_clk   (stage14_clk)
+    );
+
+    always_ff @(posedge stage14_clk) begin
+        fraction14 <= fraction13;
     end
 
     cce_clock_gate u_capture_gate (
@@ -154,32 +175,32 @@ module cce_tracking (
     end
 
     // ------------------------------------------------------------------------
-    // Edge 14: slope times fraction
-    // ------------------------------------------------------------------------
-
-    assign slope   = capture[15:0];
-    assign product = slope * $signed({1'b0, fraction13});
-
-    cce_clock_gate u_stage14_gate (
-        .clk         (clk),
-        .enable      (engine_valid[13]),
-        .test_enable (scan_en),
-        .gated_clk   (stage14_clk)
-    );
-
-    always_ff @(posedge stage14_clk) begin
-        product14 <= product;
-        value14   <= capture[31:16];
-    end
-
-    // ------------------------------------------------------------------------
-    // Edge 15: sum and clamp
+    // Edge 15: product, value and rounding in carry-save form
     // ------------------------------------------------------------------------
 
     // The value joins at weight 2^11, which gives the same floor as adding
     // it after the shift
-    assign total = $signed({2'b00, value14, 11'd0}) + 29'(product14) + 29'sd1024;
-    assign sum   = 18'(total >>> 11);
+    for (genvar position = 0; position < 11; position++) begin : g_row
+        logic        weight;
+        logic [15:0] partial;
+
+        assign weight  = fraction14[position];
+        assign partial = {!(weight && capture[15]), capture[14:0] & {15{weight}}};
+
+        assign rows[position] = 29'(partial) << position;
+    end
+
+    assign rows[11] = {2'b00, capture[31:16], 11'd0};
+    assign rows[12] = CONSTANT;
+
+    cce_carry_save #(
+        .ROWS    (13),
+        .WIDTH   (29),
+        .VECTORS (2)
+    ) u_tree (
+        .rows    (rows),
+        .vectors (vectors)
+    );
 
     cce_clock_gate u_stage15_gate (
         .clk         (clk),
@@ -189,6 +210,25 @@ module cce_tracking (
     );
 
     always_ff @(posedge stage15_clk) begin
+        sum15   <= vectors[0];
+        carry15 <= vectors[1];
+    end
+
+    // ------------------------------------------------------------------------
+    // Edge 16: sum and clamp
+    // ------------------------------------------------------------------------
+
+    assign total = sum15 + carry15;
+    assign sum   = 18'(total >> 11);
+
+    cce_clock_gate u_stage16_gate (
+        .clk         (clk),
+        .enable      (engine_valid[15]),
+        .test_enable (scan_en),
+        .gated_clk   (stage16_clk)
+    );
+
+    always_ff @(posedge stage16_clk) begin
         if (sum < 0) begin
             tracked <= 14'd0;
         end else if (sum > 18'sd16383) begin

@@ -15,7 +15,7 @@ package cce_reference_pkg;
   localparam int LATTICE_FRAC_BITS = 9;
 
   localparam int NODE_ID           = 1;
-  localparam int LATENCY           = 18;
+  localparam int LATENCY           = 19;
   localparam int IDLE_SWITCH       = 1024;
   localparam int LINE_STORE_PIXELS = 2048;
   localparam int MIN_DIFFUSION     = 32;
