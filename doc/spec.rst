@@ -137,8 +137,9 @@ blue in [15:0]. The nodes are spread over eight banks by index parity. Node
 + (*b* mod 2), at address 25 (*r* >> 1) + 5 (*g* >> 1) + (*b* >> 1). At most
 125 of the 256 words of a bank are used.
 
-The fraction width *F* is ``LATTICE_FRAC_BITS`` in package ``cce_pkg``, 9 in
-this design. For the three shaper outputs *x_r*, *x_g*, *x_b*::
+The fraction width *F* is ``LATTICE_FRAC_BITS`` in package ``cce_pkg``, 10 in
+this design, chosen at the first synthesis as the width whose cell count comes
+nearest the estimate (section 14). For the three shaper outputs *x_r*, *x_g*, *x_b*::
 
     i_c   = x_c >> 13                            (0 to 7, lower corner)
     f_c   = (x_c >> (13 - F)) & (2^F - 1)        (fraction, F bits)
@@ -515,4 +516,7 @@ Crossings                           one ``clk`` period, ``set_max_delay -ignore_
 
 The estimate is 31,000 cells, counted at synthesis without buffers. The
 lattice fraction width ``LATTICE_FRAC_BITS`` may be set from 7 to 11 to come
-nearest that count, with the throughput unchanged.
+nearest that count, with the throughput unchanged. Each bit adds about 450 to
+1,100 cells, almost all in the nine lattice multipliers. With the pipelined
+RTL of run 003, widths 9, 10 and 11 gave 29,922, 31,011 and 31,460 cells, so
+the width is 10.

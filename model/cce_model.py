@@ -7,7 +7,7 @@ from dataclasses import dataclass
 from operator import index
 from typing import NamedTuple, Sequence
 
-LATTICE_FRAC_BITS = 9
+LATTICE_FRAC_BITS = 10
 
 CHANNEL_BITS       = 12
 POSITION_LIMIT     = 4095

@@ -98,8 +98,11 @@ def test_identity_lattice_returns_input():
         linear = tuple(16 * rng.randrange(3584) for _ in range(3))
         assert model.lattice(banks, linear) == linear
 
-    # Below the fraction width the low four bits are dropped
-    assert model.lattice(banks, (1, 8207, 40000)) == (0, 8192, 40000)
+    # Below the fraction width the low three bits are dropped
+    assert model.lattice(banks, (1, 8207, 40000)) == (0, 8200, 40000)
+
+    # With nine fraction bits the low four are dropped
+    assert model.lattice(banks, (1, 8207, 40000), 9) == (0, 8192, 40000)
 
     # Node 8 holds 65535, so the top cell is one code short
     assert model.lattice(banks, (65520, 65520, 0)) == (65519, 65519, 0)

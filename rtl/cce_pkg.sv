@@ -9,7 +9,7 @@ package cce_pkg;
     // ------------------------------------------------------------------------
 
     // Lattice interpolation fraction width, 7 to 11
-    localparam int LATTICE_FRAC_BITS = 9;
+    localparam int LATTICE_FRAC_BITS = 10;
 
     // Edges from the input register to the output register
     localparam int LATENCY = 19;

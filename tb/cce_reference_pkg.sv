@@ -12,7 +12,7 @@ package cce_reference_pkg;
 
   // Kept here and not taken from the design package, because the bench also
   // runs on netlists, which carry no package.
-  localparam int LATTICE_FRAC_BITS = 9;
+  localparam int LATTICE_FRAC_BITS = 10;
 
   localparam int NODE_ID           = 1;
   localparam int LATENCY           = 19;
