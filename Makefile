@@ -13,6 +13,7 @@ WORK_HOME   := $(CURDIR)/build/flow
 RESULTS     := $(WORK_HOME)/results/ihp-sg13g2/cce/base
 LOGS        := $(WORK_HOME)/logs/ihp-sg13g2/cce/base
 REPORTS     := $(WORK_HOME)/reports/ihp-sg13g2/cce/base
+OBJECTS     := $(WORK_HOME)/objects/ihp-sg13g2/cce/base
 STAMPS      := $(WORK_HOME)/stamps
 SIGNOFF_OUT := build/signoff
 
@@ -27,7 +28,7 @@ RTL_FILES := $(shell python3 -c 'import json, os, sys; \
   print(" ".join(os.path.join(root, name) for name in json.load(open(sys.argv[1]))["files"]))' \
   $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: all synth floorplan place check-floorplan check-flow early bench ci signoff
+.PHONY: all synth floorplan place place-timing grt picture check-floorplan check-flow early model-test bench ci signoff
 
 all: place
 
@@ -53,6 +54,11 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/outline.tcl flow/tracks.t
                    flow/fastroute.tcl flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl \
                    flow/rows.tcl flow/pdn.tcl flow/taps.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl flow/release_regions.tcl
+REPAIR_INPUTS    = $(STAMPS)/place flow/config.mk flow/place_timing.tcl constraints/flow.sdc
+GRT_INPUTS       = $(STAMPS)/place_timing flow/config.mk flow/fastroute.tcl flow/congestion.tcl
+
+REPAIR_RUN = run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+GRT_RUN    = run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=5_1_grt_congestion
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,clean_synth synth)
@@ -69,6 +75,44 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,clean_place do-place)
+
+# Setup repair at the placement estimate, which the place stage leaves out.
+# The script fails when a section of its report is missing, not on slack.
+place-timing: place
+	$(call stage,place_timing,$(REPAIR_INPUTS),$(RESULTS)/3_place_timing.odb,$(REPAIR_RUN))
+	@awk '/^(Setup|Hold) by path group/ { show = 1 } show && /^$$/ { show = 0 } \
+	      show && !/^=+$$/' $(REPORTS)/3_place_timing.rpt
+
+# Global route of the repaired placement, for its overflow map. It took 4
+# minutes on a clean floorplan and over 20 on a congested one, so it stays
+# out of CI.
+grt: place-timing
+	$(call stage,grt,$(GRT_INPUTS),$(REPORTS)/grt_congestion.rpt,$(GRT_RUN))
+	@awk '/^Overflow per layer/ { show = 1 } show && /^$$/ { show = 0 } \
+	      show && !/^=+$$/' $(REPORTS)/grt_congestion.rpt
+	$(call draw,3_place_timing.odb,$(REPORTS)/grt_congestion.png,--congestion $(REPORTS)/grt_congestion_markers.rpt)
+
+# ------------------------------------------------------------------------------
+# Layout pictures
+# ------------------------------------------------------------------------------
+PICTURE_SOURCE ?= 3_place.odb
+PYTHON_EXE     ?= python3
+PLATFORM_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PICTURE_LEFS   := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+                  $(foreach words,32 48 64,$(SRAM_LEF)/RM_IHPSG13_1P_256x$(words)_c2_bm_bist.lef)
+
+# Arguments: database in the results folder, PNG file, further options.
+define draw
+	@mkdir -p $(OBJECTS)
+	openroad -no_splash -exit <(printf 'read_db %s\nwrite_def %s\n' \
+	  $(RESULTS)/$(1) $(OBJECTS)/$(basename $(1)).def) > $(LOGS)/$(basename $(1))_def.log
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(OBJECTS)/$(basename $(1)).def --out $(2) \
+	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) $(3)
+endef
+
+picture: place
+	$(call draw,$(PICTURE_SOURCE),$(REPORTS)/layout.png)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -90,14 +134,19 @@ check-floorplan: place
 early: place
 	signoff run signoff/cce.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
+model-test:
+	python3 -m pytest -q model
+
 bench:
 	signoff run signoff/cce.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 ci:
+	$(MAKE) model-test
 	$(MAKE) bench
 	$(MAKE) place
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan
+	$(MAKE) place-timing
 	$(MAKE) early
 
 signoff:

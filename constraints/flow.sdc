@@ -64,6 +64,15 @@ set_max_delay -ignore_clock_latency 7.27 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ------------------------------------------------------------------------------
+# Test mode
+# ------------------------------------------------------------------------------
+# test_mode is static in every mode (0 in func and mbist, 1 in shift), so its
+# path through the reset bypass muxes is not timed at the core period. Without
+# this, repair works on the whole reset tree as if test_mode switched 3.6 ns
+# into a cycle. The resets behind the muxes keep their bound above.
+set_false_path -from [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 # Gray-coded FIFO pointers and toggle synchronizers into the ring domain. One

@@ -38,7 +38,7 @@ runs are named by their plusargs (``test=NAME``).
      - First-word flag in each FIFO entry. After a reset of either domain the
        core discards entries until a first word, and the ring node waits for
        ``ring_in_valid`` low before decoding.
-     - ``test=reset_core`` and ``test=reset_ring``: reset in mid-burst, then a
+     - ``test=core_reset`` and ``test=ring_reset``: reset in mid-burst, then a
        full read-back of every table.
    * - R3
      - high
@@ -56,7 +56,7 @@ runs are named by their plusargs (``test=NAME``).
        a two-stage synchronizer, ``A_MEN`` and ``A_BIST_MEN`` are cleared at
        the first reset edge and ``A_BIST_EN`` one edge later.
      - ``test=mbist`` (reset during BIST, then table reload and read-back) and
-       ``test=reset_core``. The netlist structure check of the macro pin
+       ``test=core_reset``. The netlist structure check of the macro pin
        drivers is not yet written.
    * - R5
      - medium
@@ -72,15 +72,16 @@ runs are named by their plusargs (``test=NAME``).
        before they are written back.
      - A previous line shorter than 32 pixels contributes zero error, and
        every word is written within 22 cycles of its last pixel.
-     - ``test=lines`` and ``test=golden`` (lines of 1, 4, 8, 31, 32 and 33
-       pixels with zero blanking, against the reference models).
+     - ``test=lines`` (lines of 1, 4, 8, 31 to 33 and 2,047 to 2,049 pixels
+       with zero blanking) and ``test=golden`` (lines of 1, 4, 8, 31, 32 and
+       33 pixels against the Python model).
    * - R7
      - high
      - SRAM input hold of 0.3 to 1.1 ns at the slow corner is missed by 0.5
        to 0.8 ns on about 1,500 macro pins.
      - Macro clock pins are fed about 0.7 ns ahead of the register leaves.
-     - Not yet covered: needs the clock tree (placed and routed timing at
-       both corners, and the macro clock arrival report).
+     - Not yet covered. It needs the clock tree, placed and routed timing at
+       both corners, and the report of macro clock arrival.
    * - R8
      - medium
      - The host writes the bypass request while the engine is active and the
@@ -103,8 +104,9 @@ runs are named by their plusargs (``test=NAME``).
        registers and the grid.
      - Channels of about 150 um, bit masks tied high, bank inputs at the west
        mouth and data out at the east mouth.
-     - Global-route congestion at the first placement, recorded in the run
-       records.
+     - Global route of the first placement (run 002): 8,032 overflows.
+       Global route after the street of finding P2 (run 004): no overflow,
+       before the clock tree.
    * - R11
      - medium
      - The south row with a 100 um pin gap leaves 46 um for every gap and
@@ -119,7 +121,8 @@ runs are named by their plusargs (``test=NAME``).
        panel gets about one seventh of its luminance.
      - The tracking table is spaced by octave: one entry per code below 32,
        then 16 entries per octave, 208 in all.
-     - ``test=golden`` (dark values in every entry below 32 against the
+     - ``test=dark`` (every tracking entry from 0 to 63 used, against the
+       testbench's reference model), ``test=golden`` (dark values against the
        Python model) and the model's own tests.
    * - S2
      - high
@@ -127,7 +130,7 @@ runs are named by their plusargs (``test=NAME``).
        next node decodes its first word as a header.
      - After reset the node holds ``ring_out_valid`` low and discards its
        input until ``ring_in_valid`` has been sampled low.
-     - ``test=reset_ring``: ring reset released while a long packet is still
+     - ``test=ring_reset``: ring reset released while a long packet is still
        arriving; nothing of the tail may leave.
    * - S3
      - high
@@ -136,7 +139,7 @@ runs are named by their plusargs (``test=NAME``).
        entry is written to a wrong address.
      - Reset assertion is synchronized as well as release, in both domains,
        so every register sees reset on the same edge.
-     - ``test=reset_core`` and ``test=reset_ring``: reset asserted at each
+     - ``test=core_reset`` and ``test=ring_reset``: reset asserted at each
        phase of a burst, then every table read back.
    * - P1
      - medium
@@ -145,5 +148,16 @@ runs are named by their plusargs (``test=NAME``).
      - Both FIFO sides are held in reset until the other side's pointer has
        crossed, which sets the minimum reset length of 8 ``ring_clk`` and 24
        ``clk`` cycles.
-     - ``test=reset_both`` and the reset runs at the minimum length at each
+     - ``test=both_resets`` and the reset runs at the minimum length at each
        phase of a word's crossing.
+   * - P2
+     - medium
+     - The two banks of each lattice row stood 20 um apart. The banks block
+       Metal2 and most of Metal4, and Metal5 runs east and west, so about 700
+       nets between channel A, channel B and the bands had one 20 um gap to
+       cross the cluster. 85% of the 8,032 overflows of run 002 sat in
+       gcells over the banks with no capacity left.
+     - The banks of each row stand 80 um apart, and the street holds no
+       cells. The cluster grows from about 1,213 um to 1,273 um wide.
+     - Global route in run 004: overflow 0 (``make grt``), and the floorplan
+       check in CI.

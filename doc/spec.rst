@@ -465,6 +465,10 @@ East zone           corner select and multipliers, tracking, dither, output regi
 Band S              bus stages 1 and 2, ring node, configuration path, BIST controller
 =================== ====================================================================
 
+The two banks of each lattice row stand 80 um apart. The banks block Metal2
+and most of Metal4, so this street, which holds no cells, carries the vertical
+nets between channel A, channel B and the bands.
+
 The pins are placed by interface and edge: pixel input, bus output, ``clk``,
 ``rst_n`` and test ports on the west edge, pixel output and bus input on the
 east edge, and the ring ports, ``ring_clk`` and ``ring_rst_n`` on the south

@@ -81,12 +81,16 @@ export TAPS_SOUTH            = 0.25 0.75
 # ------------------------------------------------------------------------------
 # Placement and scan
 # ------------------------------------------------------------------------------
+# Timing-driven placement keeps the buffers of its own repair, several
+# thousand of them. The repair after placement then leaves about half the
+# setup miss that it leaves after wirelength-driven placement.
 export PLACE_DENSITY         = 0.60
-export GPL_TIMING_DRIVEN     = 0
+export GPL_TIMING_DRIVEN     = 1
 export SCAN_CHAINS           = 8
 export LOCKUP_LATCH          = sg13g2_dllrq_1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/release_regions.tcl
+export PLACE_TIMING_THREADS  = 8
 
 # ------------------------------------------------------------------------------
 # Routing

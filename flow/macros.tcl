@@ -117,7 +117,13 @@ set cluster_height [expr {4 * $macro_height + 2 * $channel}]
 set band_free      [expr {$core_height - 2 * $macro_height - $cluster_height}]
 set band_s         [expr {0.55 * $band_free}]
 set cluster_bottom [snap [expr {$core_bottom + $macro_height + $band_s}] $row_height]
-set cluster_width  [expr {[row_length $lattice_a] + 2 * $halo}]
+
+# The banks of a row stand 80 um apart. The banks block Metal2 and most of
+# Metal4, so this street carries the vertical nets between channel A, channel
+# B and the bands. Global route overflowed over the banks with a 20 um gap.
+# The row pieces in the street are too short to keep, so it holds no cells.
+set street         80.0
+set cluster_width  [expr {[row_length $lattice_a] + $street}]
 set cluster_left   [expr {$core_left + ($core_width - $cluster_width) * 430.0 / (430.0 + 540.0)}]
 
 set row_bottom [dict create \
@@ -131,7 +137,7 @@ foreach row {lattice_foot lattice_b lattice_a lattice_top} {
   set x $cluster_left
   foreach name [set $row] {
     place_sram $name $x [dict get $row_bottom $row] [dict get $row_orient $row]
-    set x [expr {$x + [macro_width $name] + 2 * $halo}]
+    set x [expr {$x + [macro_width $name] + $street}]
   }
 }
 

@@ -90,8 +90,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # and two on the south edge for each rail. They follow the outline until it is
 # frozen, and the floorplan check fails when they no longer lie on the taps.
 [power]
-sources.VDD = [["TopMetal2", 393.125, 1405.990], ["TopMetal2", 1133.125, 1405.990], ["TopMetal2", 1873.125, 1405.990], ["TopMetal2", 578.125, 15.290], ["TopMetal2", 1688.125, 15.290]]
-sources.VSS = [["TopMetal2", 346.875, 1409.990], ["TopMetal2", 1086.875, 1409.990], ["TopMetal2", 1826.875, 1409.990], ["TopMetal2", 531.875, 11.290], ["TopMetal2", 1641.875, 11.290]]
+sources.VDD = [["TopMetal2", 399.500, 1428.670], ["TopMetal2", 1151.500, 1428.670], ["TopMetal2", 1903.500, 1428.670], ["TopMetal2", 587.500, 15.290], ["TopMetal2", 1715.500, 15.290]]
+sources.VSS = [["TopMetal2", 352.500, 1432.670], ["TopMetal2", 1104.500, 1432.670], ["TopMetal2", 1856.500, 1432.670], ["TopMetal2", 540.500, 11.290], ["TopMetal2", 1668.500, 11.290]]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings
