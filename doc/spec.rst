@@ -522,5 +522,5 @@ The estimate is 31,000 cells, counted at synthesis without buffers. The
 lattice fraction width ``LATTICE_FRAC_BITS`` may be set from 7 to 11 to come
 nearest that count, with the throughput unchanged. Each bit adds about 450 to
 1,100 cells, almost all in the nine lattice multipliers. With the pipelined
-RTL of run 003, widths 9, 10 and 11 gave 29,922, 31,011 and 31,460 cells, so
+RTL of run 003, widths 9, 10 and 11 gave 29,904, 31,011 and 31,460 cells, so
 the width is 10.
