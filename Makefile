@@ -140,6 +140,20 @@ model-test:
 bench:
 	signoff run signoff/cce.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
+# Scan shift through every chain of a netlist, and the four-state check of
+# the control outputs after reset. Neither runs in CI.
+SCAN_DATABASE ?= $(RESULTS)/3_place_timing.odb
+SCAN_DIR      ?= build/scan_flush
+XCHECK_DIR    ?= build/xcheck
+
+.PHONY: scan-flush xcheck
+
+scan-flush: place-timing
+	SCAN_DIR=$(SCAN_DIR) scripts/scan_flush.sh $(SCAN_DATABASE) $(SCAN_ARGS)
+
+xcheck:
+	XCHECK_DIR=$(XCHECK_DIR) scripts/xcheck.sh $(XCHECK_ARGS)
+
 ci:
 	$(MAKE) model-test
 	$(MAKE) bench

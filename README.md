@@ -43,8 +43,10 @@ Open:
 - `make signoff` and every check that needs the layout: gate-level
   simulation, equivalence, crossings, timing in all modes and corners, IR
   drop and electromigration, DRC and LVS, power
-- the project's own scan-flush, four-state reset, TopMetal2 spacing,
-  electromigration and clock reports, and the hand-off views
+- the project's own TopMetal2 spacing, electromigration, tap position and
+  clock reports, and the hand-off views. The scan flush and the four-state
+  reset check exist (`make scan-flush`, `make xcheck`) and pass on the
+  placed netlist and the RTL; they have not run on a final netlist
 - mutant survivors: the `DRAIN` state of the BIST counter (moves
   `mbist_done` only within the specification's bound) and the write-ready
   flag `engine_busy` (no run wrote a table in the cycles right after a
@@ -114,6 +116,8 @@ placement, the flow's log check, the floorplan and scan check, and
 | `make grt` | global route of the placed design and its congestion report |
 | `make picture` | layout picture of the placed design |
 | `make bench` | testbench, coverage and mutants through `signoff` |
+| `make scan-flush` | shift mode simulation of every scan chain of the placed netlist (Icarus, cells from the kit's Liberty) |
+| `make xcheck` | four-state simulation (Icarus) of the RTL: no control output unknown after both resets |
 | `make signoff` | not built yet: the flow stops at placement |
 
 `build/` should be a link to a folder outside the checkout (for example
