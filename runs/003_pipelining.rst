@@ -66,4 +66,6 @@ caught 29 of 30 and 19 of 20. The survivors are
 ``|engine_valid[12:0]`` stuck at 0 in the write-ready flag and the ``DRAIN``
 state of the BIST counter. The first shows that no run writes a table in the
 cycles right after a switch into bypass while engine pixels are still inside,
-which is a missing test and stays listed until the testbench has it.
+which was a missing test. The bypass run has since been given a table burst
+swept across a switch into bypass, which catches it (30 of 30 in the next
+draw).

@@ -236,6 +236,7 @@ module cce_tb;
   pixel_t       pixel_queue [$];
   sample_t      pixel_history [64];
   longint       pixel_popped;
+  realtime      sof_sample_time;
   int           drive_idle;
   pixel_state_t state;
   byte          error_line [2][LINE_STORE_PIXELS][3];
@@ -671,6 +672,11 @@ module cce_tb;
     observe_mbist();
     drive_pixel();
   end
+
+  // Ring traffic is timed against the latest sof
+  always @(posedge clk)
+    if (pix_in_valid === 1'b1 && pix_in_sof === 1'b1)
+      sof_sample_time = $realtime;
 
   // ==========================================================================
   // Ring domain state
@@ -1190,6 +1196,7 @@ module cce_tb;
   logic [47:0]   op_data;
   fetch_result_t op_fetch;
   int            op_start;
+  int            op_prefix;
   entry_list_t   cut_old;
   entry_list_t   cut_new;
 
@@ -1239,8 +1246,10 @@ module cce_tb;
     logic [15:0]   value;
     word_list_t    payload;
     entry_list_t   entries;
-    int            written;
+    int            prefix;
     bit            in_prefix;
+    logic [47:0]   leading;
+    logic [47:0]   trailing;
     int            entry;
     int            count;
     int            number;
@@ -1254,7 +1263,7 @@ module cce_tb;
       // Reads, single or in a run over a cut burst or a spot check
       DO_READ, DO_CHECK_REGISTER, DO_CHECK_ENTRY, DO_CUT_BURST, DO_SPOT_CHECK: begin
         in_prefix = 1;
-        written   = 0;
+        prefix    = 0;
         number    = 0;
         count     = (kind == DO_CUT_BURST) ? argument[2] : (kind == DO_SPOT_CHECK) ? 14 * (argument[0] + 1) : 1;
         for (int i = 0; i < count; i++) begin
@@ -1287,23 +1296,30 @@ module cce_tb;
                              table_value[number][entry]));
           end
 
-          // Cut burst: whole new entries first, then whole old ones
+          // Cut burst: whole new entries first, then whole old ones, or the
+          // other way round for a burst that meets WRITABLE rising
           if (kind == DO_CUT_BURST) begin
-            if (data === cut_new[i] && in_prefix) begin
-              written++;
-            end else if (data === cut_old[i]) begin
-              in_prefix = 0;
-            end else begin
+            leading  = argument[5] ? cut_old[i] : cut_new[i];
+            trailing = argument[5] ? cut_new[i] : cut_old[i];
+            if (data !== leading && data !== trailing)
               fail($sformatf("%s: %s entry %0d reads %012h, neither old %012h nor new %012h", text,
                              table_name(number), entry, data, cut_old[i], cut_new[i]));
+            else if (data === leading && !in_prefix)
+              fail($sformatf("%s: %s entry %0d reads the %s value %012h after an entry that did not", text,
+                             table_name(number), entry, argument[5] ? "old" : "new", data));
+            if (data === leading && in_prefix)
+              prefix++;
+            else
               in_prefix = 0;
-            end
             table_value[number][entry] = data;
             table_known[number][entry] = 1;
           end
         end
-        if (kind == DO_CUT_BURST && (written < argument[3] || written > argument[4]))
-          fail($sformatf("%s: %0d entries written, expected %0d to %0d", text, written, argument[3], argument[4]));
+        if (kind == DO_CUT_BURST && (prefix < argument[3] || prefix > argument[4]))
+          fail($sformatf("%s: %0d entries %s, expected %0d to %0d", text, prefix,
+                         argument[5] ? "dropped" : "written", argument[3], argument[4]));
+        if (kind == DO_CUT_BURST)
+          op_prefix = prefix;
       end
 
       // CTRL changes are timed so that no sof and no stopped-video switch meets them
@@ -2205,6 +2221,150 @@ module cce_tb;
   // Run: bypass
   // ==========================================================================
 
+  // A sof that starts the bypass right after back-to-back engine frames. The
+  // last engine pixels are still inside, so WRITABLE must stay 0 until the
+  // last one has passed the tracking read 13 edges after it was sampled. A
+  // STATUS read request and a tracking burst follow each other at once, with
+  // the read's address word sampled from 130 ns before to 50 ns after the sof.
+  // The entries that meet the window are dropped and set DROPPED; the rest
+  // are written.
+  localparam int SWEEP_STEPS   = 19;
+  localparam int SWEEP_ENTRIES = 4;
+
+  task automatic sweep_bypass_entry();
+    real         offset;
+    realtime     sof_time;
+    realtime     read_time;
+    realtime     target;
+    realtime     edge_time;
+    realtime     error;
+    realtime     best_error;
+    realtime     window_end;
+    realtime     entry_time;
+    longint      ring_edge;
+    longint      read_edge;
+    int          gap;
+    int          pending;
+    int          number;
+    int          first;
+    int          engine_start;
+    int          dropped;
+    int          closed_reads;
+    int          window_drops;
+    logic [15:0] address_word;
+    logic [15:0] status;
+    string       what;
+
+    closed_reads = 0;
+    window_drops = 0;
+    run(DO_CLK_CYCLES, 1100);
+    run(DO_CLEAR_FLAGS);
+
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      offset = -130.0 + 10.0 * real'(step);
+      what   = $sformatf("bypass entry sweep, STATUS read at %0.0f ns from the sof", offset);
+      number = TABLE_TRK_R + step % 3;
+      first  = random_range(0, 200);
+      cut_old = {};
+      cut_new = {};
+      for (int i = 0; i < SWEEP_ENTRIES; i++) begin
+        cut_old.push_back(table_value[number][first + i]);
+        cut_new.push_back(changed_entry(number, table_value[number][first + i]));
+      end
+      run(DO_WRITE_CTRL, 0);
+
+      // Idle cycles ahead of the engine frames set the sof against the ring edges
+      @(negedge clk);
+      #0.001;
+      pending    = pixel_queue.size() + 2 * 96 + 3 * 96;
+      best_error = 1.0e9;
+      gap        = 0;
+      read_edge  = 0;
+      sof_time   = 0;
+      for (int idle = 0; idle <= 10; idle++) begin
+        target    = clk_last_rise + real'(pending + idle + 2) * clk_period_ns + offset;
+        ring_edge = ring_edges + longint'((target - ring_last_rise) / RING_PERIOD_NS);
+        edge_time = ring_last_rise + real'(ring_edge - ring_edges) * RING_PERIOD_NS;
+        error     = (edge_time > target) ? edge_time - target : target - edge_time;
+        if (error < best_error) begin
+          best_error = error;
+          gap        = idle;
+          read_edge  = ring_edge;
+          sof_time   = target - offset;
+        end
+      end
+      push_idle(gap);
+      run(DO_FRAME, 2, 96, 0, 0);
+      run(DO_FRAME, 3, 96, 0, 0);
+      engine_start = op_start;
+      run(DO_FRAME, 4, 100, random_range(0, 2), 2);
+      read_time  = ring_last_rise + real'(read_edge - ring_edges) * RING_PERIOD_NS;
+      window_end = sof_time + 14.0 * clk_period_ns;
+
+      // Bypass requested in the last engine frame
+      run(DO_WAIT_POPPED, engine_start + 5);
+      run(DO_WRITE_CTRL, 1);
+
+      // Header of the read request two ring edges ahead of its address word
+      if (read_time - 38.0 <= $realtime || ring_queue.size() != 0)
+        stimulus_error($sformatf("%s: the ring is not free in time", what));
+      else
+        #(read_time - 38.0 - $realtime);
+      address_word = {1'b0, 3'b000, 4'h0, 8'(REG_STATUS)};
+      send_packet(NODE_ID, OP_READ_REQUEST, '{address_word});
+      send_packet(NODE_ID, OP_TABLE_WRITE, entry_words(number, first, cut_new, 0));
+      run(DO_RING_DRAIN);
+      if (!ring_history[read_edge % 64].valid || ring_history[read_edge % 64].data !== address_word)
+        stimulus_error($sformatf("%s: the address word missed ring edge %0d", what, read_edge));
+      if (sof_sample_time < sof_time - 0.01 || sof_sample_time > sof_time + 0.01)
+        stimulus_error($sformatf("%s: sof sampled at %0.3f ns, planned for %0.3f ns", what, sof_sample_time,
+                                 sof_time));
+
+      // STATUS as the read found it
+      run(DO_RING_GAP, 23);
+      run(DO_FETCH, 4);
+      status = op_fetch.data[15:0];
+      if (!op_fetch.ready || op_fetch.words != 4 || op_fetch.data[47:16] !== 32'h0)
+        fail($sformatf("%s: fetch returns READY %0d, %0d words, data %012h", what, op_fetch.ready, op_fetch.words,
+                       op_fetch.data));
+      else if ((status & 16'hFFFC) !== 16'h0)
+        fail($sformatf("%s: STATUS reads %04h before any table access", what, status));
+      else if (status[1] && !status[0])
+        fail($sformatf("%s: STATUS reads %04h, WRITABLE without the bypass in force", what, status));
+      else if (read_time > sof_time && !status[0])
+        fail($sformatf("%s: STATUS reads %04h, BYPASSED 0 after the sof", what, status));
+      else if (read_time > window_end && !status[1])
+        fail($sformatf("%s: STATUS reads %04h, WRITABLE 0 after the last engine pixel passed the tracking read",
+                       what, status));
+      if (status[0] && !status[1])
+        closed_reads++;
+
+      // Dropped entries lead, written ones follow, and DROPPED is set if any was dropped
+      run(DO_CUT_BURST, number, first, SWEEP_ENTRIES, 0, SWEEP_ENTRIES, 1, what);
+      dropped = op_prefix;
+      check_status(1, 1, dropped > 0, 0, 0, 0, $sformatf("%s, %0d entries dropped", what, dropped));
+      for (int i = 0; i < dropped; i++) begin
+        entry_time = read_time + RING_PERIOD_NS * real'(4 + 2 * i);
+        if (entry_time > window_end)
+          fail($sformatf("%s: %s entry %0d dropped, although its last word came %0.1f ns after the sof", what,
+                         table_name(number), first + i, entry_time - sof_time));
+        else if (i == dropped - 1 && entry_time > sof_time)
+          window_drops++;
+      end
+      $display("%s: STATUS %04h, %0d of %0d entries dropped, first entry complete at %0.1f ns", what, status,
+               dropped, SWEEP_ENTRIES, read_time + 4.0 * RING_PERIOD_NS - sof_time);
+
+      run(DO_CLEAR_FLAGS);
+      run(DO_VIDEO_DONE);
+      run(DO_CLK_CYCLES, 1100);
+    end
+
+    if (closed_reads == 0)
+      fail("no STATUS read of the bypass entry sweep found BYPASSED 1 with WRITABLE 0");
+    if (window_drops == 0)
+      fail("no entry of the bypass entry sweep that came after the sof was dropped");
+  endtask
+
   task automatic test_bypass();
     int start;
     int next_start;
@@ -2337,6 +2497,9 @@ module cce_tb;
       run(DO_CLEAR_FLAGS);
       run(DO_VIDEO_DONE);
     end
+
+    // Bypass taken at a sof with engine pixels still inside
+    sweep_bypass_entry();
 
     // Table load after stopped video, then engine from sof
     run(DO_WRITE_CTRL, 0);

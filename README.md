@@ -29,7 +29,7 @@ Closed:
   golden case
 - RTL of the whole block at full size, lattice fraction width 10
 - self-checking testbench of eleven runs, passing with 99% line and 97%
-  branch coverage; the mutant draw catches 29 of 30 and 19 of 20
+  branch coverage; the mutant draw catches 30 of 30 and 19 of 20
 - constraints for the three modes, floorplan, pin placement, power grid with
   five TopMetal2 taps per rail, scan replacement and eight stitched chains
 - placed setup slack on `clk` of -0.21 ns, within 5% of the period, with
@@ -47,10 +47,9 @@ Open:
   clock reports, and the hand-off views. The scan flush and the four-state
   reset check exist (`make scan-flush`, `make xcheck`) and pass on the
   placed netlist and the RTL; they have not run on a final netlist
-- mutant survivors: the `DRAIN` state of the BIST counter (moves
-  `mbist_done` only within the specification's bound) and the write-ready
-  flag `engine_busy` (no run wrote a table in the cycles right after a
-  switch into bypass)
+- one mutant survivor: the `DRAIN` state of the BIST counter stuck on,
+  which moves `mbist_done` only within the specification's bound of 5,300
+  cycles, so no run can tell it from the design
 - RTL freeze is not declared.
 
 The block is flat, so flat timing is the sign-off run's own and needs no
