@@ -154,6 +154,34 @@ scan-flush: place-timing
 xcheck:
 	XCHECK_DIR=$(XCHECK_DIR) scripts/xcheck.sh $(XCHECK_ARGS)
 
+# TopMetal2 spacing of the supply grid (TM2.bR), the tap table for the top
+# level, and the drivers of every macro input. None runs in CI.
+TM2_DATABASE    ?= $(RESULTS)/2_floorplan.odb
+TM2_MIN_WIDTH   ?= 5.0
+TM2_MIN_RUN     ?= 50.0
+TM2_MIN_SPACING ?= 5.0
+TAP_DATABASE    ?= $(RESULTS)/2_floorplan.odb
+DRIVER_DATABASE ?= $(RESULTS)/3_place.odb
+CHECKS_DIR      ?= build/checks
+
+.PHONY: check-tm2 taps check-macro-drivers
+
+check-tm2: floorplan
+	@mkdir -p $(CHECKS_DIR)
+	TM2_DATABASE=$(TM2_DATABASE) TM2_MIN_WIDTH=$(TM2_MIN_WIDTH) TM2_MIN_RUN=$(TM2_MIN_RUN) \
+	  TM2_MIN_SPACING=$(TM2_MIN_SPACING) openroad -no_splash -exit scripts/check_tm2_spacing.tcl \
+	  | tee $(CHECKS_DIR)/tm2_spacing.rpt
+
+taps: floorplan
+	@mkdir -p $(CHECKS_DIR)
+	TAP_DATABASE=$(TAP_DATABASE) openroad -no_splash -exit scripts/tap_report.tcl \
+	  | tee $(CHECKS_DIR)/taps.rpt
+
+check-macro-drivers: place
+	@mkdir -p $(CHECKS_DIR)
+	DRIVER_DATABASE=$(DRIVER_DATABASE) openroad -no_splash -exit scripts/check_macro_drivers.tcl \
+	  | tee $(CHECKS_DIR)/macro_drivers.rpt
+
 ci:
 	$(MAKE) model-test
 	$(MAKE) bench

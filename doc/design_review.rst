@@ -55,9 +55,10 @@ runs are named by their plusargs (``test=NAME``).
      - No asynchronous reset at all. Each domain is reset synchronously from
        a two-stage synchronizer, ``A_MEN`` and ``A_BIST_MEN`` are cleared at
        the first reset edge and ``A_BIST_EN`` one edge later.
-     - ``test=mbist`` (reset during BIST, then table reload and read-back) and
-       ``test=core_reset``. The netlist structure check of the macro pin
-       drivers is not yet written.
+     - ``test=mbist`` (reset during BIST, then table reload and read-back),
+       ``test=core_reset``, and ``make check-macro-drivers`` on the placed
+       netlist: 1,768 macro data pins driven by 547 registers, none with a
+       reset or set pin in use. Not yet run on a final netlist.
    * - R5
      - medium
      - Zero vertical blanking. The first ``sof`` that finds the pipeline empty

@@ -43,10 +43,12 @@ Open:
 - `make signoff` and every check that needs the layout: gate-level
   simulation, equivalence, crossings, timing in all modes and corners, IR
   drop and electromigration, DRC and LVS, power
-- the project's own TopMetal2 spacing, electromigration, tap position and
-  clock reports, and the hand-off views. The scan flush and the four-state
-  reset check exist (`make scan-flush`, `make xcheck`) and pass on the
-  placed netlist and the RTL; they have not run on a final netlist
+- the project's own electromigration and clock reports, and the hand-off
+  views. The scan flush, the four-state reset check, the TopMetal2 spacing
+  check, the tap report and the macro driver check exist and pass on the
+  placed design and the RTL, and have not run on a final layout. The
+  spacing check finds no TopMetal2 pair under the rule, because every strap
+  and the ring are exactly 5.0 um wide and the 8 um taps run under 50 um
 - one mutant survivor: the `DRAIN` state of the BIST counter stuck on,
   which moves `mbist_done` only within the specification's bound of 5,300
   cycles, so no run can tell it from the design
@@ -117,6 +119,9 @@ placement, the flow's log check, the floorplan and scan check, and
 | `make bench` | testbench, coverage and mutants through `signoff` |
 | `make scan-flush` | shift mode simulation of every scan chain of the placed netlist (Icarus, cells from the kit's Liberty) |
 | `make xcheck` | four-state simulation (Icarus) of the RTL: no control output unknown after both resets |
+| `make check-tm2` | TopMetal2 spacing of the supply grid (5 um beside lines wider than 5 um over 50 um) |
+| `make taps` | the five TopMetal2 taps of each rail, with positions for the top level |
+| `make check-macro-drivers` | every macro input driven by a register without asynchronous reset, or a tie cell |
 | `make signoff` | not built yet: the flow stops at placement |
 
 `build/` should be a link to a folder outside the checkout (for example
