@@ -152,11 +152,39 @@ set target [expr {$latest - 0.1}]
 lassign [register_spread] before_min before_mean before_max
 set lead_before [macro_lead]
 
+# A trim delays every path that the branch launches by the same amount. In run
+# 014 it took a lattice stage 9 branch 0.36 ns later and left its paths into
+# stage 10 at -0.158 ns. A branch is therefore trimmed at most by its worst
+# launching setup slack less 0.1 ns, and not at all where that leaves under
+# one buffer's delay. Such a branch stays early, which costs only hold, and the
+# ECO's hold repair follows.
+proc launch_slack {pins} {
+  set worst ""
+  foreach pin $pins {
+    foreach port {Q Q_N} {
+      set output [sta::find_pin "[string range $pin 0 end-4]/$port"]
+      if {$output eq "NULL" || $output eq ""} continue
+      set slack [get_property $output slack_max]
+      if {$slack eq "" || $slack eq "INF"} continue
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+sta::worst_slack_cmd max
 set added {}
 set trimmed 0
+set held_short {}
 dict for {name mean} $means {
   set short [expr {$target - $mean}]
   if {$short < 0.12} continue
+  set slack [launch_slack [dict get $branches $name pins]]
+  if {$slack ne "" && $short > $slack - 0.1} {
+    dict set held_short $name [list $short $slack]
+    set short [expr {$slack - 0.1}]
+    if {$short < 0.12} continue
+  }
   set head  [dict get $branches $name head]
   set chain [delay_chain [expr {$short - 0.15}]]
   lappend chain [expr {[llength $head] > 1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
@@ -185,6 +213,7 @@ dict for {name mean} $means {
   incr trimmed
 }
 puts "Branches trimmed on the extraction: $trimmed, cells [llength $added]"
+puts "Branches held short by their launching slack: [dict size $held_short]"
 
 # The trim makes the registers later on average, and the SRAM clock branch
 # must keep its lead under 0.8 ns (0.7 ns planned). Drive 2 buffers go in at
@@ -350,6 +379,14 @@ emit [format "%-10s %10.3f %10.3f %10.3f %10.3f" before $before_min $before_mean
   [expr {$before_max - $before_min}]]
 emit [format "%-10s %10.3f %10.3f %10.3f %10.3f" after $after_min $after_mean $after_max \
   [expr {$after_max - $after_min}]]
+title "Branches held short by setup slack"
+emit "Trim wanted and worst setup slack of the paths that the branch launches,"
+emit "slow corner on the extraction, before the trim (ns)."
+emit [format "%-64s %8s %8s" branch wanted slack]
+dict for {name found} $held_short {
+  emit [format "%-64s %8.3f %8.3f" $name {*}$found]
+}
+emit [format "%-64s %8d" "branches held short" [dict size $held_short]]
 title "Branch trim"
 emit [format "%-28s %10d" "branches" [dict size $means]]
 emit [format "%-28s %10d" "branches trimmed" $trimmed]
@@ -363,6 +400,7 @@ check_sections {
   {Register clock arrival on the extraction, slow corner} {^before +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+$} 1
   {Register clock arrival on the extraction, slow corner} {^after +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+$}  1
   {Branch trim} {^cells added +[0-9]+$} 1
+  {Branches held short by setup slack} {^branches held short +[0-9]+$} 1
 } "Clock ECO report"
 
 write_db $::env(RESULTS_DIR)/6_eco_clock.odb

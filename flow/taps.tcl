@@ -32,10 +32,12 @@ proc grid_boxes {net layer type} {
   return $boxes
 }
 
-# The TopMetal1 strap of the net whose centre lies nearest to x.
+# The wide TopMetal1 strap of the net whose centre lies nearest to x. The
+# narrower straps between them carry no tap.
 proc nearest_strap {net x} {
   set best ""
   foreach box [grid_boxes $net $::tm1 STRIPE] {
+    if {[$box getDX] < round(3.0 * [[ord::get_db_block] getDbUnitsPerMicron])} continue
     set center [expr {([$box xMin] + [$box xMax]) / 2}]
     if {$best eq "" || abs($center - $x) < abs($best - $x)} { set best $center }
   }
