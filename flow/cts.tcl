@@ -803,8 +803,10 @@ while {$lead < $lead_target - $lead_window} {
   [$last findITerm A] disconnect
   [$last findITerm X] disconnect
   odb::dbInst_destroy $last
+  $root setDoNotTouch 0
   [$root findITerm A] disconnect
   [$root findITerm A] connect $feed_net
+  $root setDoNotTouch 1
   odb::dbNet_destroy $root_input
   estimate_parasitics -placement
   lassign [macro_lead] registers macro_mean lead
