@@ -819,8 +819,12 @@ while {$lead > $lead_target + $lead_window} {
   foreach iterm [$root_input getITerms] {
     if {[$iterm isOutputSignal]} { set source $iterm }
   }
+  set source_inst [$source getInst]
+  set held [$source_inst isDoNotTouch]
+  $source_inst setDoNotTouch 0
   $source disconnect
   $source connect $mid
+  $source_inst setDoNotTouch $held
   new_buffer mclk_delay_$added sg13g2_buf_2 $root_x [expr {$root_y + 8.0 + 4.0 * $added}] $mid $root_input
   estimate_parasitics -placement
   lassign [macro_lead] registers macro_mean lead
