@@ -832,8 +832,8 @@ while {$lead > $lead_target + $lead_window} {
   incr changed
 }
 if {$changed} {
-  set_dont_touch [get_cells mclk_*]
   global_connect
+  set_dont_touch [get_cells mclk_*]
   detailed_placement
   estimate_parasitics -placement
   repair_timing_helper -hold

@@ -198,6 +198,40 @@ set pins_before   [net_pins]
 
 repair_design_helper
 
+# A buffer that repair_design adds drives a net that no router has seen. In
+# run 016 one drive 2 fanout buffer of the BIST port enables read 0.27 ns at
+# its Steiner estimate and drove 599 fF once routed round the banks, and
+# setup missed by 0.31 ns in a round that could not see it. Every new buffer
+# whose net spans over 400 um (half perimeter) is therefore a drive 8 buffer.
+proc upsize_wide_buffers {before} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set wide  [[ord::get_db] findMaster sg13g2_buf_8]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend xs $x; lappend ys $y }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= 400.0} continue
+    $inst swapMaster $wide
+    incr count
+  }
+  return $count
+}
+set upsized [upsize_wide_buffers $places_before]
+puts "New buffers on nets over 400 um made drive 8: $upsized"
+estimate_unrouted
+
 # A driver that repair leaves over its slew or capacitance limit sees a
 # routed detour that the Steiner model of its net does not show. Each gets
 # a drive 8 buffer beside it, which then drives the long wire.
@@ -315,6 +349,7 @@ mode_figures "Mode $stage, after repair"
 title "Mode $stage, changes"
 emit [format "%-24s %8d" "cells added" [llength $added]]
 emit [format "%-24s %8d" "of them drive 8 buffers" $overloaded]
+emit [format "%-24s %8d" "wide nets, drive 8" $upsized]
 emit [format "%-24s %8d" "cells resized" [llength $resized]]
 emit [format "%-24s %8d" "cells removed" $removed]
 emit [format "%-24s %8d" "rebuffer chain cells undone" [llength $chained]]
