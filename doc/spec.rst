@@ -493,10 +493,15 @@ registers, or a leaf net of the core clock whose registers have no gate. A
 delay chain ahead of each early branch, ending on a buffer, brings its mean
 arrival to within about 0.1 ns of the latest at the tree stage, and the ECO
 stage trims the branches once more on the extracted layout, where the
-placement estimate misjudged single branches by up to 0.5 ns. Leaf nets whose
-clock pins would exceed 150 ps of slew at the typical corner are split and
-their buffers moved to their sinks. The register spread is 0.41 ns at the
-slow corner on the final layout (run 014). No skew is deliberate.
+placement estimate misjudged single branches by up to 0.5 ns. The ECO trim
+of a branch is held to the worst setup slack of the paths that the branch
+launches, less 0.1 ns, and a branch with less than 0.12 ns to spare is not
+trimmed. Such branches stay early on purpose: the skew costs only hold, which
+the ECO repairs, where a full trim had cost a lattice path 0.36 ns of setup
+(run 015). Leaf nets whose clock pins would exceed 150 ps of slew at the
+typical corner are split and their buffers moved to their sinks. The
+register spread is 0.525 ns at the slow corner on the final layout (run
+017), with eight branches held short.
 
 11. Floorplan
 =============
@@ -548,7 +553,12 @@ edge.
 
 The grid has Metal1 rails, Metal5 straps over every macro crossing its Metal4
 supply pins (``VDDARRAY!`` joins ``VDD``), TopMetal1 vertical straps,
-TopMetal2 horizontal straps, and a TopMetal1 and TopMetal2 core ring. Signals
+TopMetal2 horizontal straps, and a TopMetal1 and TopMetal2 core ring. The
+TopMetal1 straps of each net stand 31.3 um apart, a 3 um strap every 94 um
+(1/24 of the width, the pitch of the taps) and two 2 um straps between, so
+that a Metal1 rail carries the current of at most 31.3 um of cells to a via
+stack. At 94 um one rail above the lattice banks carried 1.03 times its
+allowance (run 014). Signals
 use Metal1 to Metal5. Each rail has exactly five TopMetal2 taps from the chip
 trunks, three on the north edge at 1/6, 1/2 and 5/6 of the width and two on
 the south edge at 1/4 and 3/4. These tap shapes are the only ``VDD`` and

@@ -28,6 +28,8 @@ Run   Commit    Stage reached    WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC 
 012   2d9971b   GDS, timing (2)  -0.168     -0.24      -0.113     0         \     1,601,838
 013   f910076   GDS, timing (2)  +0.008     0          -0.106     0         \     1,601,838
 014   34a1f4f   ECO, sign-off     -0.158     -0.27      +0.061     0         0     1,601,838
+015   c0cb968   ECO, sign-off (3) +0.032     0          +0.061     0         0     1,601,838
+016   7cc97b5   ECO, sign-off     -0.314     -0.69      +0.099     0         0     1,601,838
 ===== ========= ================ ========== ========== ========== ========= ===== ============
 
 (1) The global route database measured again with the fitted wire values of
@@ -36,6 +38,9 @@ a working copy. Both were stopped in detailed routing.
 
 (2) Sign-off checks slack, clocks and electrical only, on the routed layout
 without the ECO stage.
+
+(3) Both ECO rounds again on the routed base of run 014, whose stages were
+built at commit 464c306.
 
 Records:
 
@@ -59,6 +64,10 @@ Records:
   routed, the SRAM clock branch and its lead, clock pin slew.
 - ``014_release.rst``: the closure build with the ECO stage, release 1.0,
   its figures against run 009, the cells by kind and the extra DRC rules.
+- ``015_trim_by_slack.rst``: the ECO clock trim held to each branch's
+  launching setup slack.
+- ``016_rail_straps.rst``: Metal1 rail current, TopMetal1 straps every third
+  of the pitch, and the two defects that run 016 showed.
 
 ``signoff.csv`` holds the figures of the sign-off run of run 014, written by
 ``signoff run --record`` in ``make signoff``.
