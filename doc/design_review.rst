@@ -178,7 +178,8 @@ The routed layout of run 009 was read path by path, net by net and via by
 via, and the change of the edge rows that followed was reviewed by a reviewer
 who had no part in it and had the requirements, the specification and the
 change (rows F1 to F4). The table gives each finding, the fix and the run
-that covers it. Run 014 is the release build.
+that covers it. Run 017 is the release build (release 1.1), run 014 the one
+before it (release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +199,7 @@ that covers it. Run 014 is the release build.
        dropped for the order of run 009 (F2). The nets are repaired with the
        fitted wire values (C2) and the ECO stage (C5).
      - Runs 010 and 011 at the tree stage and global route. Sign-off of run
-       014: no dither path among the two setup misses.
+       017: setup met (+0.120 ns).
    * - C2
      - high
      - Global route estimated Metal5 at 0.086 fF/um against 0.214 extracted
@@ -216,8 +217,8 @@ that covers it. Run 014 is the release build.
      - ``scan_in`` referred to ``ring_clk`` everywhere, hold between the
        clocks kept in the flow, every remaining difference listed with its
        reason in the specification (constraints by mode).
-     - Sign-off of run 014: hold met in every mode and corner (worst
-       +0.061 ns).
+     - Sign-off of run 017: hold met in every mode and corner (worst
+       +0.100 ns).
    * - C4
      - medium
      - ``scan_in`` into ring clock scan data pins under the ``clk`` to
@@ -231,19 +232,21 @@ that covers it. Run 014 is the release build.
    * - C5
      - high
      - No repair after routing.
-     - ``make eco``: branch trim on the extraction, then repair in func,
-       shift and mbist with each mode's constraints, incremental route, fill.
-     - ``6_eco.rpt`` of both rounds of run 014 and its sign-off: setup
-       -0.174 to -0.158 ns, hold, slew and capacitance met. Setup stays in
-       the pending list.
+     - ``make eco``: branch trim on the extraction, held to each branch's
+       launching setup slack, then repair in func, shift and mbist with each
+       mode's constraints, new buffers on nets over 400 um at drive 8,
+       incremental route, fill.
+     - ``6_eco.rpt`` of both rounds of runs 014 to 017 (runs 015 and 016
+       records). Sign-off of run 017: setup +0.120 ns, hold, slew and
+       capacitance met.
    * - C6
      - medium
      - 40 slew and 19 capacitance misses, worst a dither slot clock gate
        enable at 3.82 ns against 2.51 ns.
      - Fitted estimate (C2), then ECO repair with a drive 8 buffer beside
        every driver still over its limit.
-     - Sign-off of run 012 (no slew miss, one capacitance miss) and of run
-       014 (none).
+     - Sign-off of run 012 (no slew miss, one capacitance miss) and of runs
+       014 and 017 (none).
    * - C7
      - medium
      - Clock pin slew 323 ps at 7 pins at the typical corner, from leaf nets
@@ -251,14 +254,16 @@ that covers it. Run 014 is the release build.
      - Leaf nets across a bank split at the tree stage, and every leaf net
        over 0.15 ns at the slow estimate split with its buffer moved to its
        sinks.
-     - Run 013 record. Sign-off of run 014: 131 ps worst at typical.
+     - Run 013 record. Sign-off of run 017: 114 ps worst at typical.
    * - C8
      - medium
      - ``clk`` register skew 0.76 ns at the slow corner.
      - Trim over every branch, ungated leaves included, at the tree stage,
-       and again on the extraction in the ECO stage.
+       and again on the extraction in the ECO stage, where a branch whose
+       launching paths lack the slack is trimmed less or not at all.
      - Run 013 record, ``6_eco_clock.rpt`` and ``make clock-report`` of run
-       014: 0.41 ns at slow.
+       014 (0.41 ns at slow) and run 017 (0.525 ns at slow, eight branches
+       held short on purpose, run 015 record).
    * - C9
      - high
      - Four TopVia1 cuts of VSS at 1.21 times 70% of the LEF limit, each at
@@ -266,8 +271,10 @@ that covers it. Run 014 is the release build.
      - Each tap continues on an 8 um TopMetal1 landing 40 um past its ring,
        with full via arrays wherever it crosses its own net.
      - ``make ir-em`` on run 014: the VSS TopVia1 arrays at 0.52, with Metal1
-       failing elsewhere (pending); ``make check-tm2`` and ``make taps``
-       pass.
+       rails at 1.745 beside the lattice banks. TopMetal1 straps every
+       31.3 um (run 016 record). ``make ir-em`` on run 017: every element
+       under its allowance (worst 0.646, Metal1 0.610); ``make check-tm2``
+       and ``make taps`` pass.
    * - C10
      - low
      - The BIST mutant with ``DRAIN`` stuck on survived, since only a bound
@@ -285,7 +292,7 @@ that covers it. Run 014 is the release build.
      - low
      - 48,989 cells against 31,006 at synthesis.
      - Breakdown by the step that added each cell (``make cells``).
-     - ``make cells``, release record (run 014).
+     - ``make cells``, release records (runs 014 and 017).
    * - F1
      - high
      - Both dither banks stand one above the other in either row order, so
@@ -293,7 +300,8 @@ that covers it. Run 014 is the release build.
      - Left to repair with the fitted values and the ECO. A register copy per
        bank, loaded from ``write_x17``, stands ready should a dither net still
        head the setup report.
-     - Sign-off of run 014: no dither net among the misses.
+     - Sign-off of run 014: no dither net among the misses. Sign-off of run
+       017: no setup miss.
    * - F2
      - high
      - The dither-east order moves the tracking tables, read every pixel, up
@@ -305,7 +313,8 @@ that covers it. Run 014 is the release build.
      - ``TRK_G`` under the VSS strap of the south tap in the dither-east
        order adds SRAM current where electromigration already failed.
      - Order of run 009 kept, and the tap landing of C9.
-     - ``make ir-em`` on run 014: every TopVia1 under its allowance.
+     - ``make ir-em`` on runs 014 and 017: every TopVia1 under its
+       allowance.
    * - F4
      - low
      - The integration notes placed the ring pins between ``DTH_1`` and

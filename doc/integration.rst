@@ -22,8 +22,8 @@ Clocks              ``clk`` 7.27 ns, ``ring_clk`` 20 ns
 Supply              1.2 V, one domain (``VDD``, ``VSS``)
 =================== =======================================
 
-Figures come from run 014, the release build: its sign-off run at commit
-34a1f4f and the views written from its final database.
+Figures come from run 017, the release build: its sign-off run at commit
+108601c and the views written from its final database.
 
 2. Pins
 =======
@@ -35,7 +35,7 @@ at the same heights, so the chip-level bus runs straight through the block
 between the DRAM controller on the east and the scaler on the west. The table
 below gives each group with its clock and its budget outside the block
 (section 3.2). Positions are pin centres in um from the lower left corner of
-the die, run 014.
+the die, run 017 (the same as in run 014).
 
 =========================================== ===== ===== ================= ========= ==========
 Ports                                       Pins  Edge  Position          Clock     Budget
@@ -71,24 +71,26 @@ synchronized. In ``shift`` mode both clocks run at 40 ns on one waveform.
 The insertion delay from the clock port to the registers is given below, from
 the clock report of the final layout with the sign-off run's parasitics, as
 the rising-edge arrival midway between early and late, without a driver at
-the port. The SRAM clock pins are fed 0.76 to 0.87 ns ahead of the registers
+the port. The SRAM clock pins are fed 0.63 to 0.75 ns ahead of the registers
 at the slow corner and are not in the table.
 
 ======== ====== ========= ========= =========
 Clock    Corner Min (ns)  Mean (ns) Max (ns)
 ======== ====== ========= ========= =========
-clk      slow   3.908     4.027     4.319
-clk      typ    2.493     2.586     2.849
-clk      fast   1.709     1.794     2.037
-ring_clk slow   3.907     3.949     4.039
-ring_clk typ    2.446     2.483     2.557
-ring_clk fast   1.656     1.687     1.749
+clk      slow   3.354     3.646     3.880
+clk      typ    2.174     2.333     2.546
+clk      fast   1.519     1.614     1.810
+ring_clk slow   3.912     3.945     4.005
+ring_clk typ    2.436     2.458     2.502
+ring_clk fast   1.631     1.648     1.681
 ======== ====== ========= ========= =========
 
 Port budgets count from the mean register arrival that the timing models
-carry, with the late derate: 3.863, 2.504 and 1.751 ns for ``clk`` and
-3.918, 2.466 and 1.678 ns for ``ring_clk`` at the slow, typical and fast
-corners (run 014). The top-level clock tree must deliver its own registers
+carry, with the late derate: 3.470, 2.243 and 1.568 ns for ``clk`` and
+3.913, 2.441 and 1.638 ns for ``ring_clk`` at the slow, typical and fast
+corners (run 017). Eight ``clk`` branches are early on purpose
+(Inchworm-CCE specification, section 10), so the ``clk`` arrivals spread by
+0.525 ns at the slow corner. The top-level clock tree must deliver its own registers
 that talk to the block at that arrival, within the port skew that the
 budgets leave.
 
@@ -109,19 +111,19 @@ uncertainty 0.05 ns and mean arrival *L*, the timing models meet the budget
 
 The models carry 5% late and early derating on cells and nets, as sign-off
 does. The check of section 7.2 gives the margins below, in ns, for the worst
-port of each group (run 014).
+port of each group (run 017).
 
 ========= ===== ====== ======= ======= ====== ====== ====== ======
 Group     Ports Budget Margin  Margin  Margin Hold   Hold   Hold
                        slow    typ     fast   slow   typ    fast
 ========= ===== ====== ======= ======= ====== ====== ====== ======
-pixel in  39    2.9    2.316   3.016   3.419  0.915  0.566  0.363
-pixel out 33    3.3    2.945   3.235   3.414  \      \      \
-bus in    144   3.6    1.420   2.227   2.692  0.887  0.497  0.278
-bus out   144   3.6    2.127   2.704   3.008  \      \      \
-ring in   17    9.0    9.231   9.684   9.934  0.876  0.521  0.334
-ring out  17    9.0    9.649   9.932   10.092 \      \      \
-BIST out  2     3.6    2.583   2.936   3.119  \      \      \
+pixel in  39    2.9    2.706   3.283   3.608  0.902  0.536  0.328
+pixel out 33    3.3    2.980   3.271   3.443  \      \      \
+bus in    144   3.6    1.521   2.278   2.724  1.129  0.647  0.363
+bus out   144   3.6    2.322   2.783   3.026  \      \      \
+ring in   17    9.0    9.188   9.653   9.914  0.835  0.502  0.323
+ring out  17    9.0    9.757   10.003  10.144 \      \      \
+BIST out  2     3.6    2.594   2.949   3.128  \      \      \
 ========= ===== ====== ======= ======= ====== ====== ====== ======
 
 The hold columns are the room left for the chip's own hold, the allowed hold
@@ -167,32 +169,32 @@ resets.
 
 Each rail is fed at exactly five TopMetal2 taps from the chip trunks, three on
 the north edge at 1/6, 1/2 and 5/6 of the width and two on the south edge at
-1/4 and 3/4. Each tap sits on the TopMetal1 strap of its net nearest that
-fraction, runs from the die edge to the core ring, and is the block's only
+1/4 and 3/4. Each tap sits on the 3 um TopMetal1 strap of its net nearest
+that fraction, runs from the die edge to the core ring, and is the block's only
 ``VDD`` or ``VSS`` pin. The taps are listed below with the current that each
-carries at 1.25 times the peak-power workload (run 014). Centres are in um
+carries at 1.25 times the peak-power workload (run 017). Centres are in um
 from the lower left corner of the die, and the width is measured along the
 edge.
 
 ====== ====== =========== =========== ====== ========= ============
 Rail   Edge   x           y           Width  Layer     Current (mA)
 ====== ====== =========== =========== ====== ========= ============
-VDD    north  399.500     1,428.670   8.000  TopMetal2 26.51
-VDD    north  1,151.500   1,428.670   8.000  TopMetal2 25.22
-VDD    north  1,903.500   1,428.670   8.000  TopMetal2 24.37
-VDD    south  587.500     15.290      8.000  TopMetal2 35.52
-VDD    south  1,715.500   15.290      8.000  TopMetal2 32.84
-VSS    north  352.500     1,432.670   8.000  TopMetal2 26.31
-VSS    north  1,104.500   1,432.670   8.000  TopMetal2 26.58
-VSS    north  1,856.500   1,432.670   8.000  TopMetal2 23.74
-VSS    south  540.500     11.290      8.000  TopMetal2 35.19
-VSS    south  1,668.500   11.290      8.000  TopMetal2 32.62
+VDD    north  399.500     1,428.670   8.000  TopMetal2 25.71
+VDD    north  1,151.500   1,428.670   8.000  TopMetal2 25.71
+VDD    north  1,903.500   1,428.670   8.000  TopMetal2 23.76
+VDD    south  587.500     15.290      8.000  TopMetal2 34.03
+VDD    south  1,715.500   15.290      8.000  TopMetal2 31.71
+VSS    north  352.500     1,432.670   8.000  TopMetal2 25.59
+VSS    north  1,104.500   1,432.670   8.000  TopMetal2 26.65
+VSS    north  1,856.500   1,432.670   8.000  TopMetal2 23.77
+VSS    south  540.500     11.290      8.000  TopMetal2 33.48
+VSS    south  1,668.500   11.290      8.000  TopMetal2 31.44
 ====== ====== =========== =========== ====== ========= ============
 
 The VDD and VSS taps of one position stand a quarter of the strap pitch to
 either side of the nominal fraction, 47 um apart, because the TopMetal1
 straps of the two nets alternate. The five taps of each rail carry about
-144.5 mA in all, which is the run's 138.7 mW at 1.2 V times 1.25.
+140.9 mA in all, which is the run's 135.3 mW at 1.2 V times 1.25.
 
 5.2 IR drop and electromigration
 --------------------------------
@@ -200,47 +202,46 @@ straps of the two nets alternate. The five taps of each rail carry about
 The power report scales the sign-off run's static currents by 1.25 and judges
 every grid segment and via against 70% of the technology LEF's
 ``DCCURRENTDENSITY`` at 125 C, and the static drop of each rail against 2%.
-The drop at 1.25 times the run's power is given below (run 014).
+The drop at 1.25 times the run's power is given below (run 017).
 
 ====== ============ ======== =========== ======
 Rail   Drop (mV)    Drop     Limit       Result
 ====== ============ ======== =========== ======
-VDD    18.75        1.562%   2%          pass
-VSS    18.89        1.574%   2%          pass
+VDD    10.80        0.900%   2%          pass
+VSS    13.93        1.160%   2%          pass
 ====== ============ ======== =========== ======
 
 The 2% is the block's own share. The chip's trunks and bumps add their drop
 on top, so the top level must hold its share within the chip budget.
 
 The worst element of each layer is given below as its current over the
-allowed current, so that 1.000 stands at 70% of the LEF limit (run 014).
+allowed current, so that 1.000 stands at 70% of the LEF limit (run 017).
 
 ========== ======== ========
 Layer      VDD      VSS
 ========== ======== ========
-Metal1     1.745    1.163
-Via1       0.132    0.123
-Metal2     0.008    0.009
-Via2       0.132    0.123
+Metal1     0.516    0.610
+Via1       0.068    0.055
+Metal2     0.006    0.006
+Via2       0.068    0.055
 Metal3     0.001    0.001
-Via3       0.132    0.123
-Metal4     0.451    0.528
-Via4       0.146    0.123
-Metal5     0.562    0.721
-TopVia1    0.389    0.516
-TopMetal1  0.235    0.419
-TopVia2    0.344    0.223
-TopMetal2  0.396    0.111
+Via3       0.068    0.055
+Metal4     0.328    0.478
+Via4       0.104    0.110
+Metal5     0.401    0.646
+TopVia1    0.277    0.472
+TopMetal1  0.150    0.399
+TopVia2    0.234    0.213
+TopMetal2  0.380    0.106
 ========== ======== ========
 
-Six Metal1 stubs of VDD and two of VSS exceed their allowance, the worst at
-(1612.0, 877.0) um, where three drive 16 clock buffers of one lattice gate
-subtree abut at a row boundary. Every via and every segment from Metal2 to
-TopMetal2 stays under its allowance. Each supply tap lands on an 8 um
+Every segment and via of both rails is under its allowance, the worst a
+Metal5 strap of ``VSS`` over an SRAM. The Metal1 rails, which reached 1.745
+of the allowance in run 014 with a TopMetal1 strap of each net every 94 um,
+stay under 0.61 with one every 31.3 um. Each supply tap lands on an 8 um
 TopMetal1 run 40 um past the core ring, with full via arrays where it
-crosses its own net, which brought the TopVia1 arrays beside the VSS taps
-from 1.21 to 0.52. The Metal1 miss stands in the block's pending list, and
-the report is delivered with it.
+crosses its own net, which brought the TopVia1 arrays beside the ``VSS``
+taps from 1.21 (run 009) to 0.47. The report is delivered with the block.
 
 6. Abstract
 ===========
@@ -337,9 +338,8 @@ nets.
 
 The SDC files source the sign-off tool's helper to find the register nearest
 the mean clock arrival, which is read on the layout as each port's reference
-pin. Where the top level has no such helper, the reference pin of run 014 is
-``u_engine.u_lattice.g_channel[0].vectors10[56]$_DFF_P_/CLK`` for ``clk`` at
-the slow corner.
+pin. Where the top level has no such helper, the reference pin of run 017 is
+``u_config.cfg_write$_DFFE_PP_/CLK`` for ``clk`` at the slow corner.
 
 8. Checks
 =========
@@ -347,10 +347,10 @@ the slow corner.
 The block's own checks complement the sign-off run, which times every mode at
 the slow, typical and fast corners and checks DRC, LVS, antennas, the grid and
 static IR drop at run power. The checks and what each covers are listed
-below, with the result of run 014.
+below, with the result of run 017.
 
 ====================== ============================================================ ===========
-Check                  Covers                                                       Run 014
+Check                  Covers                                                       Run 017
 ====================== ============================================================ ===========
 scan flush             shift through every scan chain on the final netlist          pass
 four-state reset       no control output unknown after each reset (RTL)             pass
@@ -358,7 +358,7 @@ TopMetal2 spacing      TM2.bR in straps, ring and taps                          
 taps                   five TopMetal2 taps per rail, three north and two south      pass
 macro drivers          every SRAM input driven by a register or a tie cell          pass
 clock report           skew, insertion, SRAM clock lead, clock pin slew per corner  pass
-IR and EM              section 5.2                                                  fail (M1)
+IR and EM              section 5.2                                                  pass
 abstract               pins against the layout and netlist, edges and layers, ten   pass
                        taps, full obstruction of Metal1 to TopMetal1, TopMetal2
                        straps covered 5 um around and taps left open
@@ -378,27 +378,21 @@ a setup arc renamed.
 
 The block contains standard-cell fill only. It has no metal or active fill on
 any layer, and the chip must add fill over the whole block. The kit's density
-rules and extra rules were run once, with ``signoff run
-signoff/cce_decks.toml --only drc``, on the final layout of run 014 (862
-rules in 50 minutes), and before that on the layout of the first ECO round
-with the same result. The extra rules found nothing. The density rules fail
-on every layer as expected without fill: the global density of Activ and of
-Metal1 to Metal5 is under 35% and of TopMetal1 and TopMetal2 under 25%, and
-50 windows of 800 x 800 um on Metal1 to Metal5 are under 25% coverage. Fill over the block
-adds capacitance that the block's SPEF does not contain. Floating fill on
+rules and extra rules were run with ``signoff run signoff/cce_decks.toml
+--only drc`` on the final layouts of runs 014 and 017 (862 rules, 50 and 76
+minutes), with the same result. The extra rules found nothing. The density
+rules fail on every layer as expected without fill: the global density of
+Activ and of Metal1 to Metal5 is under 35% and of TopMetal1 and TopMetal2
+under 25%, and 47 windows of 800 x 800 um on Metal1 to Metal5 are under 25%
+coverage (run 017). Fill over the block adds capacitance that the block's SPEF does not contain. Floating fill on
 TopMetal2 in the routing channels is the least harmful, and fill on
 TopMetal1 and below should keep the density near the minimum.
 
 10. Known limitations
 =====================
 
-The block is not signed off. The open items of run 014 are listed below.
+The block is signed off (run 017). The limitations below remain.
 
-- Setup at the slow corner misses by 0.158 ns at 2 endpoints of one lattice
-  path in ``func`` and ``mbist``. Every other setup and hold check, slew,
-  capacitance, fanout and clock check passes.
-- Eight Metal1 stubs exceed the electromigration allowance beside abutting
-  clock buffers (section 5.2).
 - The density rules fail without fill, which the chip adds (section 9).
 - The timing models cover ``func`` mode only. ``shift`` and ``mbist`` at the
   top need flat timing with the block's netlist, SPEF and SDC.

@@ -555,11 +555,10 @@ The grid has Metal1 rails, Metal5 straps over every macro crossing its Metal4
 supply pins (``VDDARRAY!`` joins ``VDD``), TopMetal1 vertical straps,
 TopMetal2 horizontal straps, and a TopMetal1 and TopMetal2 core ring. The
 TopMetal1 straps of each net stand 31.3 um apart, a 3 um strap every 94 um
-(1/24 of the width, the pitch of the taps) and two 2 um straps between, so
-that a Metal1 rail carries the current of at most 31.3 um of cells to a via
-stack. At 94 um one rail above the lattice banks carried 1.03 times its
-allowance (run 014). Signals
-use Metal1 to Metal5. Each rail has exactly five TopMetal2 taps from the chip
+(1/24 of the width, the grid of the taps) and two 2 um straps between, so
+that a Metal1 rail meets a via stack of its net every 31.3 um. With straps
+94 um apart, one rail above the lattice banks carried 1.03 times its
+allowance (run 014). Signals use Metal1 to Metal5. Each rail has exactly five TopMetal2 taps from the chip
 trunks, three on the north edge at 1/6, 1/2 and 5/6 of the width and two on
 the south edge at 1/4 and 3/4. These tap shapes are the only ``VDD`` and
 ``VSS`` pins, each at least 4 um wide, because a south tap carries about 43 mA

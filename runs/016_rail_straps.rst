@@ -56,9 +56,12 @@ the SRAMs the 2 um straps get no TopVia1 to the Metal5 straps (PDN-0110),
 which the 3 um straps still carry. The taps stay on the 3 um straps
 (``flow/taps.tcl``), at the positions fixed at RTL freeze.
 
-Run 016 built the whole flow from the floorplan with the new grid, in a
-clean clone at commit 7cc97b5 (synthesis reused from run 014, whose inputs
-are the same). Global route had no overflow (Metal2 44.0% against 42.7%).
+Run 016 built the whole flow from the floorplan with the new grid in a
+clean clone, with synthesis taken over from run 014, whose inputs are the
+same. The floorplan and placement ran at commit c0cb968, the tree stage and
+everything after it at 7cc97b5 (after the two stops described below), and
+``make signoff`` at cad6c38, which changed only the pending list. Global
+route had no overflow (Metal2 44.0% against 42.7%).
 
 3. Result and what it left
 --------------------------

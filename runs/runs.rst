@@ -29,7 +29,8 @@ Run   Commit    Stage reached    WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC 
 013   f910076   GDS, timing (2)  +0.008     0          -0.106     0         \     1,601,838
 014   34a1f4f   ECO, sign-off     -0.158     -0.27      +0.061     0         0     1,601,838
 015   c0cb968   ECO, sign-off (3) +0.032     0          +0.061     0         0     1,601,838
-016   7cc97b5   ECO, sign-off     -0.314     -0.69      +0.099     0         0     1,601,838
+016   cad6c38   ECO, sign-off     -0.314     -0.69      +0.099     0         0     1,601,838
+017   108601c   ECO, sign-off     +0.120     0          +0.100     0         0     1,601,838
 ===== ========= ================ ========== ========== ========== ========= ===== ============
 
 (1) The global route database measured again with the fitted wire values of
@@ -68,9 +69,11 @@ Records:
   launching setup slack.
 - ``016_rail_straps.rst``: Metal1 rail current, TopMetal1 straps every third
   of the pitch, and the two defects that run 016 showed.
+- ``017_release.rst``: the closure build, release 1.1, SIGNOFF PASS, its
+  figures against run 014 and the extra DRC rules.
 
-``signoff.csv`` holds the figures of the sign-off run of run 014, written by
+``signoff.csv`` holds the figures of the sign-off run of run 017, written by
 ``signoff run --record`` in ``make signoff``.
 
-``layout.png`` is the final layout of run 014, drawn from its GDS by
+``layout.png`` is the final layout of run 017, drawn from its GDS by
 ``scripts/layout_picture.py``, as ``make picture`` does.

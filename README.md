@@ -12,7 +12,7 @@ The block is flat, in IHP SG13G2 at 137.5 MHz (slow corner, 1.08 V, 125 C).
 
 ![Final layout](runs/layout.png)
 
-The final layout of run 014, 2,256 x 1,444 um, drawn from its GDS: the north
+The final layout of run 017, 2,256 x 1,444 um, drawn from its GDS: the north
 and south SRAM rows, the lattice cluster of eight banks with channels A and B
 and a 160 um street between the two banks of each row, and the placed cells
 and Metal2 to Metal5 routing of the west zone, the east zone, band S and the
@@ -20,20 +20,16 @@ channels, under the TopMetal straps.
 
 ## Status
 
-The block is not signed off. Release 1.0 is the layout of run 014: `make
-signoff` in a clean clone, with the post-route ECO stage, ended in SIGNOFF
-OPEN at commit 34a1f4f. Every sign-off check passed except setup at the slow
-corner in func and mbist, -0.158 ns at two endpoints of one lattice path,
-which stands in `signoff/pending`. Of the project's own checks, six passed
-and the IR and electromigration check failed on eight Metal1 stubs beside
-abutting clock buffers. It was listed in `signoff/pending` afterwards (commit
-9078c90), and `make own-checks` on the same layout then read OPEN for it.
-`signoff run --release` was not run, since the build has misses.
-The flow stages of that clone were built at commit 464c306 and the two ECO
-rounds at commits 1e451aa and 5acabea, and the final commit found every one
-of them up to date by the content of its inputs. Figures below come from run
-014 unless a row says otherwise. Later commits change the pending list,
-documents and records only.
+The block is signed off. Release 1.1 is the layout of run 017: `make
+signoff` in a clean clone at commit 108601c, with the post-route ECO stage,
+ended in SIGNOFF PASS, and every one of the project's own checks passed
+(`make own-checks`). `signoff/pending` is empty. `signoff run --release` on
+the same layout, in the same clone, also gave SIGNOFF PASS (30 checks, the
+locked limits and the recorded figures included). The clone's build folder
+took synthesis, floorplan and placement over from earlier builds of the same
+inputs, and a rebuild in an empty folder gave the same databases byte for
+byte up to the routed one. Figures below come from run 017 unless a row says
+otherwise. Later commits change documents and records only.
 
 RTL freeze stands: the RTL is that of commit 11d2a13, and the outline is
 fixed with it (die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um).
@@ -49,72 +45,66 @@ Closed:
   `mbist_done` checked on its exact edge (5,158)
 - flow from RTL to GDS with wire parasitics fitted to the extraction, clock
   trees trimmed over every branch, an SRAM clock branch built as a small tree
-  of its own, and a post-route ECO stage in two rounds (clock trim on the
-  extraction, repair in func, shift and mbist with each mode's constraints,
-  incremental route)
-- sign-off checks that pass on the final layout: hold in every mode and
-  corner, clocks (clock pin slew 131 ps at typical), electrical (slew,
-  capacitance, fanout), DRC main rules, LVS, routing, antennas, grid, static
-  IR drop (1.26% at run power against 1.6%), power (138.7 mW), crossings,
-  equivalence, gate simulation of all eleven runs on both netlists (memory
-  BIST included), constraints, exceptions, macros, placement, coverage,
-  mutants
+  of its own, TopMetal1 straps every 31.3 um of each net, and a post-route
+  ECO stage in two rounds (clock trim on the extraction held to each
+  branch's launching slack, repair in func, shift and mbist with each mode's
+  constraints, incremental route)
+- every sign-off check on the final layout: setup (+0.120 ns) and hold
+  (+0.100 ns) in every mode and corner, clocks (clock pin slew 114 ps at
+  typical), electrical (slew, capacitance, fanout), DRC main rules, LVS,
+  routing, antennas, grid, static IR drop (0.93% at run power against
+  1.6%), power (135.3 mW), crossings, equivalence, gate simulation of all
+  eleven runs on both netlists (memory BIST included), constraints,
+  exceptions, macros, placement, coverage, mutants, goals
 - own checks on the final layout: scan flush through every chain, four-state
-  reset check of the RTL, TopMetal2 spacing, the ten taps, macro drivers, and
-  the clock report at every corner (SRAM clock lead 0.82 ns at slow)
+  reset check of the RTL, TopMetal2 spacing, the ten taps, macro drivers,
+  the clock report at every corner (SRAM clock lead 0.69 ns at slow), and IR
+  drop and electromigration (every segment and via under 70% of the LEF
+  limit at 1.25 times the run's power, worst 0.646)
 - hand-off views from the final database and the sign-off run's parasitics
   and constraints, the power integrity report with the tap table, and the
   integration notes
 
-Open (the first two with their figures in `signoff/pending`):
+Open:
 
-- setup at the slow corner in func and mbist: -0.158 ns at 2 of 12,142
-  endpoints on one lattice path of channel 0. The ECO's clock trim delays the
-  launching branch by 0.36 ns to bring the register spread from 0.98 to
-  0.41 ns, and neither ECO round recovered it. The same layout read
-  -0.063 ns before the ECO. The next step is a trim that leaves a branch
-  short where its launching paths lack the slack.
-- electromigration on Metal1: 1.745 (VDD) and 1.163 (VSS) times 70% of the
-  limit at 1.25 times the run's power, at eight stubs where three drive 16
-  clock buffers abut. Every via and every segment from Metal2 to TopMetal2
-  is under its limit, the VSS TopVia1 cuts of run 009 included (0.52), and
-  the IR drop is 1.56% and 1.57% against 2%.
 - the kit's density rules report low density on every layer, Activ and
   Metal1 to TopMetal2, because the block has no metal fill, which is left to
-  the chip. The kit's extra rules ran to completion on the final layout with
-  no marker.
+  the chip. The kit's main and extra rules (862 rules with the density
+  rules) ran to completion on the final layout of run 017 with no marker.
 
-The block is flat, so flat timing is the sign-off run's own and needs no
+Skew is deliberate at eight clock branches, which the ECO trim leaves early
+because their launching paths lack the setup slack (specification, section
+10). The block is flat, so flat timing is the sign-off run's own and needs no
 script of the project's.
 
 ## Targets and results
 
-Figures come from run 014, the sign-off run of commit 34a1f4f, unless a row
+Figures come from run 017, the sign-off run of commit 108601c, unless a row
 names another source. Runs are described in [runs/runs.rst](runs/runs.rst),
 and the sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 7.27 ns, setup at the slow corner in func and mbist | WNS -0.158 ns, 2 of 12,142 endpoints, -0.27 ns in all | sign-off |
+| Core clock | 7.27 ns, setup at the slow corner in func and mbist | met, worst +0.120 ns | sign-off |
 | Ring clock | 20 ns | met in every mode | sign-off |
-| Hold | met at every corner and mode | met, worst +0.061 ns | sign-off |
+| Hold | met at every corner and mode | met, worst +0.100 ns | sign-off |
 | Throughput | 137.5 Mpixel/s | 137.55 Mpixel/s (1 pixel per clock in the workload run) | sign-off goal |
-| Cells | about 31,000, without buffers | 31,006 at synthesis (buffers and ties aside); 51,251 placed at the end | sign-off size, `make cells` |
-| Outline | about 1.6:1 at 52% utilization | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um (1.60:1); 51.95% at synthesis, 64.0% final | sign-off placement, goal |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 4.50 m of wire, 332,480 vias | sign-off routing |
+| Cells | about 31,000, without buffers | 31,006 at synthesis (buffers and ties aside); 49,763 placed at the end | sign-off size, `make cells` |
+| Outline | about 1.6:1 at 52% utilization | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um (1.60:1); 51.95% at synthesis, 63.2% final | sign-off placement, goal |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 4.48 m of wire, 332,808 vias | sign-off routing |
 | Routing | no overflow, no violation | overflow 0, router violations 0, antennas 0, opens and shorts 0 | flow, sign-off |
 | DRC, LVS | clean | main and extra rules clean (862 rules), LVS clean; density rules fail (no metal fill in the block) | sign-off, `signoff/cce_decks.toml` |
 | Supply taps | five TopMetal2 taps per rail, 3 north, 2 south | five per rail at 0.16 to 0.84 of the width | `make taps` |
 | Scan | eight chains within one flip-flop | chains of 642 and 643 cells, each starting on a ring clock cell, flushed on the final netlist | `make scan-flush` |
-| SRAM clock | about 0.7 ns ahead of the register leaves | 0.82 ns at slow (0.76 to 0.87), 0.55 ns at typical, 0.40 ns at fast | `make clock-report` |
-| Clock tree | fanout 8; clock pin slew 150 ps at typical | fanout met; 131 ps worst at typical; `clk` register spread 0.41 ns at slow (0.76 in run 009), insertion 4.03 ns | sign-off, `make clock-report` |
+| SRAM clock | about 0.7 ns ahead of the register leaves | 0.69 ns at slow (0.63 to 0.75), 0.43 ns at typical, 0.31 ns at fast | `make clock-report` |
+| Clock tree | fanout 8; clock pin slew 150 ps at typical | fanout met; 114 ps worst at typical; `clk` register spread 0.525 ns at slow (0.76 in run 009), eight branches early on purpose, mean insertion 3.65 ns | sign-off, `make clock-report` |
 | Slew, capacitance | Liberty limits | met | sign-off |
-| Static IR drop | under 2% at 1.25 x peak power (1.6% at peak) | 1.26% at run power; 1.56% (VDD) and 1.57% (VSS) at 1.25 times | sign-off, `make ir-em` |
-| Electromigration | under 70% of the LEF limit at 1.25 x peak | Metal1 1.745 (VDD) and 1.163 (VSS) of the allowed at 8 stubs; every via and Metal2 to TopMetal2 under | `make ir-em` |
-| Power | about 140 to 180 mW at peak (estimate) | 138.7 mW in the peak-power workload, typical corner (clock 52.8 mW) | sign-off |
+| Static IR drop | under 2% at 1.25 x peak power (1.6% at peak) | 0.93% at run power; 0.90% (VDD) and 1.16% (VSS) at 1.25 times | sign-off, `make ir-em` |
+| Electromigration | under 70% of the LEF limit at 1.25 x peak | met: worst 0.516 (VDD, Metal1) and 0.646 (VSS, Metal5) of the allowed; Metal1 0.610 on VSS | `make ir-em` |
+| Power | about 140 to 180 mW at peak (estimate) | 135.3 mW in the peak-power workload, typical corner (clock 49.6 mW) | sign-off |
 | Memory BIST | passes on the final netlist | passes on RTL and on the synthesized and final netlists from four starts; `mbist_done` on edge 5,158 | sign-off gatesim |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% and 97.4%; 30 of 30 and 20 of 20 | sign-off, CI |
-| Sign-off | SIGNOFF PASS | OPEN with `signoff/pending` (setup) | sign-off |
+| Sign-off | SIGNOFF PASS | PASS, `signoff/pending` empty; `--release` PASS | sign-off |
 
 ## Documents
 
