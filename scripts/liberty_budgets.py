@@ -11,19 +11,13 @@ import re
 import sys
 import traceback
 
-# Group, ports, clock, direction, budget outside the block (ns)
-GROUPS = [
-    ("pixel in",  ["pix_in_*"],                  "clk",      "input",  2.9),
-    ("pixel out", ["pix_out_*"],                 "clk",      "output", 3.3),
-    ("bus in",    ["fb_in_*"],                   "clk",      "input",  3.6),
-    ("bus out",   ["fb_out_*"],                  "clk",      "output", 3.6),
-    ("ring in",   ["ring_in_*"],                 "ring_clk", "input",  9.0),
-    ("ring out",  ["ring_out_*"],                "ring_clk", "output", 9.0),
-    ("BIST out",  ["mbist_done", "mbist_fail"],  "clk",      "output", 3.6),
-]
-
-# Period, setup uncertainty and hold uncertainty of the func constraints (ns)
-CLOCKS = {"clk": (7.27, 0.22, 0.05), "ring_clk": (20.0, 0.6, 0.05)}
+# Ports whose paths the mode's case analysis blocks inside the block, so that
+# its models carry no arc for them although its SDC gives them a budget
+BLOCKED = {
+    "func":  ["scan_in*"],
+    "mbist": ["scan_in*"],
+    "shift": [],
+}
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 RULE = "=" * 100
@@ -129,7 +123,7 @@ def table_value(table, templates, load, where):
     return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
-def arcs(pin, clock, kind, templates, load, where):
+def arcs(pin, clock, kind, templates, load, where, pick=max):
     found = []
     for timing in pin["groups"]:
         if timing["kind"] != "timing" or timing["attrs"].get("related_pin") != clock \
@@ -140,7 +134,7 @@ def arcs(pin, clock, kind, templates, load, where):
         if not tables:
             raise CheckError(f"{where}: a {kind} arc from {clock} without a table")
         found += [table_value(table, templates, load, where) for table in tables]
-    return max(found) if found else None
+    return pick(found) if found else None
 
 
 # ------------------------------------------------------------------------------
@@ -175,102 +169,249 @@ def read_arrivals(path):
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             words = line.split()
-            if number == 1 and words and words[0] == "Corner":
+            if number == 1 and words[:2] == ["Mode", "Corner"]:
                 continue
-            if len(words) != 3:
-                raise CheckError(f"{path}:{number}: '{line.strip()}' is not corner, clock and arrival")
+            if len(words) != 4:
+                raise CheckError(f"{path}:{number}: '{line.strip()}' is not mode, corner, clock and arrival")
             try:
-                arrivals[(words[0], words[1])] = float(words[2])
+                arrivals[tuple(words[:3])] = float(words[3])
             except ValueError:
-                raise CheckError(f"{path}:{number}: '{words[2]}' is not a number") from None
+                raise CheckError(f"{path}:{number}: '{words[3]}' is not a number") from None
     return arrivals
+
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+PORTS = r"\[get_ports\s+(\{[^}]*\}|\S+?)\]"
+NUMBER = r"(-?[0-9.]+)"
+IGNORED = re.compile(r"(set_driving_cell|set_max_delay|set_false_path|set_timing_derate|set_max_fanout)\s")
+
+
+def read_constraints(path):
+    """Clocks, uncertainties, load, held ports and port delays of one mode's SDC."""
+    if not os.path.isfile(path):
+        raise CheckError(f"missing constraints {path}")
+    found = {"clocks": {}, "setup": {}, "hold": {}, "held": [], "load": None, "delays": []}
+    references = {}
+    with open(path) as stream:
+        text = stream.read().replace("\\\n", " ")
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        where = f"{path}:{number}"
+        if not line or line.startswith("#"):
+            continue
+        if match := re.fullmatch(r"create_clock\s+-name\s+(\S+)\s+-period\s+" + NUMBER + r"\s+" + PORTS, line):
+            found["clocks"][match[1]] = (float(match[2]), match[3].strip("{}").split())
+        elif match := re.fullmatch(r"set_clock_uncertainty\s+-(setup|hold)\s+" + NUMBER
+                                   + r"\s+\[get_clocks\s+(\{[^}]*\}|\S+?)\]", line):
+            for clock in match[3].strip("{}").split():
+                found[match[1]][clock] = float(match[2])
+        elif match := re.fullmatch(r"set_case_analysis\s+[01]\s+" + PORTS, line):
+            found["held"] += match[1].strip("{}").split()
+        elif match := re.fullmatch(r"set_load\s+" + NUMBER + r"\s+\[all_outputs\]", line):
+            found["load"] = float(match[1])
+        elif match := re.fullmatch(r"set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]", line):
+            references[match[1]] = match[2]
+        elif match := re.fullmatch(r"set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+" + NUMBER
+                                   + r"\s+" + PORTS, line):
+            if match[2] not in references:
+                raise CheckError(f"{where}: ${match[2]} is not set from at_mean_arrival above")
+            found["delays"].append((match[1] + "put", references[match[2]], match[3], float(match[4]),
+                                    match[5].strip("{}").split(), where))
+        elif re.fullmatch(r"set\s+\w+\s+" + PORTS, line) or line == "source /opt/signoff/sdc.tcl" or IGNORED.match(line):
+            continue
+        else:
+            raise CheckError(f"{where}: '{line}' is not read by this check")
+    if not found["clocks"] or not found["delays"] or found["load"] is None:
+        raise CheckError(f"{path}: no clock, port delay or set_load")
+    for clock in found["clocks"]:
+        if clock not in found["setup"] or clock not in found["hold"]:
+            raise CheckError(f"{path}: no setup or hold uncertainty on {clock}")
+
+    # One group for each port list, with its clock and both delays
+    groups = {}
+    for direction, clock, side, value, patterns, where in found["delays"]:
+        if clock not in found["clocks"]:
+            raise CheckError(f"{where}: {clock} is not a clock of {path}")
+        key = (direction, tuple(patterns))
+        group = groups.setdefault(key, {"direction": direction, "patterns": patterns, "clock": clock})
+        if group["clock"] != clock or side in group:
+            raise CheckError(f"{where}: a second {side} delay or another clock on {' '.join(patterns)}")
+        group[side] = value
+    for group in groups.values():
+        if "max" not in group or "min" not in group:
+            raise CheckError(f"{path}: {' '.join(group['patterns'])} lacks a -max or a -min delay")
+    found["groups"] = list(groups.values())
+    return found
 
 
 # ------------------------------------------------------------------------------
 # Budgets
 # ------------------------------------------------------------------------------
+def entries(values, option):
+    found = {}
+    for entry in values or []:
+        key, _, path = entry.partition("=")
+        mode, _, corner = key.partition(":")
+        if not path or not corner:
+            raise CheckError(f"{option} {entry} is not MODE:CORNER=FILE")
+        found[(mode, corner)] = path
+    return found
+
+
+def matching(ports, patterns):
+    return sorted(port for port in ports if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns))
+
+
 def check(options, lines):
     errors = []
     ports = netlist_ports(options.netlist)
     arrivals = read_arrivals(options.arrival)
-    models = []
-    for entry in options.lib:
-        corner, _, path = entry.partition("=")
+    constraints = {}
+    for entry in options.sdc:
+        mode, _, path = entry.partition("=")
         if not path:
-            raise CheckError(f"--lib {entry} is not CORNER=FILE")
-        models.append((corner, path))
+            raise CheckError(f"--sdc {entry} is not MODE=FILE")
+        constraints[mode] = read_constraints(path)
+    late = entries(options.lib, "--lib")
+    early = entries(options.min_lib, "--min-lib")
 
-    header = (f"{'Group':<10} {'Corner':<6} {'Ports':>5} {'Budget':>6} {'Arrival':>7}  "
-              f"{'Setup/delay':>11} {'Allowed':>7} {'Margin':>7}  {'Hold':>6} {'Allowed':>7}  Worst port")
+    corners = sorted({corner for _, corner in list(late) + list(early)}, key=["slow", "typ", "fast"].index)
+    for mode, corner in sorted(set(late) | set(early)):
+        if mode not in constraints:
+            errors.append(f"a model of {mode} mode, which has no --sdc")
+    for mode in constraints:
+        if mode not in BLOCKED:
+            errors.append(f"{mode} is not a mode that this check knows")
+        for corner in corners:
+            if (mode, corner) not in late:
+                errors.append(f"no late model of {mode} mode at {corner}")
+            if (mode, corner) not in early:
+                errors.append(f"no early model of {mode} mode at {corner}")
+
+    header = (f"{'Mode':<5} {'Ports':<30} {'Corner':<6} {'Count':>5} {'Budget':>6} {'Arrival':>7}  "
+              f"{'Setup/delay':>11} {'Allowed':>7} {'Margin':>7}  {'Hold':>6} {'Allowed':>7} {'Margin':>7}  Worst port")
     lines += [header, "-" * len(header)]
-    for corner, path in models:
-        library = parse_liberty(path)
-        templates = {group["args"][0]: group for group in library["groups"] if group["kind"] == "lu_table_template"}
-        pins = cell_pins(library, path)
-        for name, patterns, clock, direction, budget in GROUPS:
-            period, setup_uncertainty, hold_uncertainty = CLOCKS[clock]
-            members = sorted(port for port in ports if any(fnmatch.fnmatchcase(port, p) for p in patterns))
-            if not members:
-                errors.append(f"{name}: no port of the netlist matches {', '.join(patterns)}")
+    for mode, sdc in constraints.items():
+        for corner in corners:
+            if (mode, corner) not in late or (mode, corner) not in early:
                 continue
-            if (corner, clock) not in arrivals:
-                errors.append(f"{corner}: no mean arrival of {clock}")
+            models = {}
+            for side, path in (("late", late[(mode, corner)]), ("early", early[(mode, corner)])):
+                library = parse_liberty(path)
+                templates = {group["args"][0]: group for group in library["groups"]
+                             if group["kind"] == "lu_table_template"}
+                models[side] = (templates, cell_pins(library, path), os.path.basename(path))
+            errors += check_mode(mode, corner, sdc, models, ports, arrivals, lines)
+    return errors
+
+
+def check_mode(mode, corner, sdc, models, ports, arrivals, lines):
+    errors = []
+    for group in sdc["groups"]:
+        clock, direction, budget = group["clock"], group["direction"], group["max"]
+        label = " ".join(group["patterns"])
+        period, clock_ports = sdc["clocks"][clock]
+        setup_uncertainty, hold_uncertainty = sdc["setup"][clock], sdc["hold"][clock]
+        members = matching(ports, group["patterns"])
+        if not members:
+            errors.append(f"{mode}: no port of the netlist matches {label}")
+            continue
+        if (mode, corner, clock) not in arrivals:
+            errors.append(f"{mode} {corner}: no mean arrival of {clock}")
+            continue
+        arrival = arrivals[(mode, corner, clock)]
+        held = [port for port in members if port in sdc["held"]]
+        blocked = matching(members, BLOCKED.get(mode, []))
+        worst, worst_port, worst_hold, hold_port = None, None, None, None
+        for port in members:
+            if ports[port] != direction:
+                errors.append(f"{port} is an {ports[port]} of the netlist, not an {direction}")
                 continue
-            arrival = arrivals[(corner, clock)]
-            worst, worst_port, worst_hold = None, None, None
-            for port in members:
-                where = f"{os.path.basename(path)} pin {port}"
-                if ports[port] != direction:
-                    errors.append(f"{port} is an {ports[port]} of the netlist, not an {direction}")
-                    continue
+            timed = {}
+            for side, (templates, pins, name) in models.items():
                 pin = pins.get(port)
                 if pin is None:
-                    errors.append(f"{corner}: {port} is missing from {path}")
+                    errors.append(f"{mode} {corner}: {port} is missing from {name}")
                     continue
+                where = f"{name} pin {port}"
                 if direction == "input":
-                    value = arcs(pin, clock, "setup_rising", templates, options.load, where)
-                    hold = arcs(pin, clock, "hold_rising", templates, options.load, where)
-                    if value is None or hold is None:
-                        errors.append(f"{corner}: {port} has no setup or no hold arc from {clock}")
-                        continue
-                    worst_hold = hold if worst_hold is None else max(worst_hold, hold)
+                    timed[side] = (arcs(pin, clock_ports[0], "setup_rising", templates, 0.0, where),
+                                   arcs(pin, clock_ports[0], "hold_rising", templates, 0.0, where))
                 else:
-                    value = arcs(pin, clock, "rising_edge", templates, options.load, where)
-                    if value is None:
-                        errors.append(f"{corner}: {port} has no rising_edge arc from {clock}")
-                        continue
-                if worst is None or value > worst:
-                    worst, worst_port = value, port
-            if worst is None:
+                    # A chip's timer adds the pin's own capacitance to the load
+                    load = float(pin["attrs"].get("capacitance", 0.0)) + sdc["load"]
+                    pick = max if side == "late" else min
+                    timed[side] = arcs(pin, clock_ports[0], "rising_edge", templates, load, where, pick)
+            if len(timed) != 2:
                 continue
-
-            # Inputs: the outside delay counts from the mean register arrival,
-            # so setup plus arrival plus budget must fit in the period. Outputs:
-            # the clock-to-output delay plus the budget must fit in the period
-            # plus the arrival of the capturing registers outside.
+            has_arcs = any(value is not None for value in
+                           (list(timed["late"]) if direction == "input" else [timed["late"], timed["early"]]))
+            if port in held or port in blocked:
+                if has_arcs and port in blocked:
+                    errors.append(f"{mode} {corner}: {port} is listed as blocked but has arcs from {clock}")
+                continue
             if direction == "input":
-                allowed = period - setup_uncertainty - budget - arrival
-                hold_allowed = arrival - hold_uncertainty
-                if worst_hold > hold_allowed:
-                    errors.append(f"{name} at {corner}: hold {worst_hold:.3f} ns over {hold_allowed:.3f} ns")
-                hold_text = f"{worst_hold:6.3f} {hold_allowed:7.3f}"
+                setup, hold = timed["late"]
+                if setup is None or hold is None:
+                    errors.append(f"{mode} {corner}: {port} has no setup or no hold arc from {clock}")
+                    continue
+                if worst_hold is None or hold > worst_hold:
+                    worst_hold, hold_port = hold, port
+                value = setup
             else:
-                allowed = period + arrival - setup_uncertainty - budget
-                hold_text = f"{'-':>6} {'-':>7}"
-            margin = allowed - worst
-            if margin < 0:
-                errors.append(f"{name} at {corner}: {worst_port} {worst:.3f} ns over {allowed:.3f} ns")
-            lines.append(f"{name:<10} {corner:<6} {len(members):>5} {budget:>6.2f} {arrival:>7.3f}  "
-                         f"{worst:>11.3f} {allowed:>7.3f} {margin:>7.3f}  {hold_text}  {worst_port}")
+                value, early_value = timed["late"], timed["early"]
+                if value is None or early_value is None:
+                    errors.append(f"{mode} {corner}: {port} has no late or no early rising_edge arc from {clock}")
+                    continue
+                if worst_hold is None or early_value < worst_hold:
+                    worst_hold, hold_port = early_value, port
+            if worst is None or value > worst:
+                worst, worst_port = value, port
+
+        if worst is None:
+            if len(set(held) | set(blocked)) < len(members):
+                continue
+            reason = "held by case analysis" if len(held) == len(members) else "blocked in this mode"
+            lines.append(f"{mode:<5} {label[:30]:<30} {corner:<6} {len(members):>5} {budget:>6.2f} {arrival:>7.3f}  "
+                         f"{reason}")
+            continue
+
+        # Inputs: the outside delay counts from the mean register arrival, so
+        # setup plus arrival plus budget must fit in the period, and the hold
+        # check must end before the arrival plus the minimum outside delay.
+        # Outputs: the late clock-to-output delay plus the budget must fit in
+        # the period plus the arrival of the capturing registers outside, and
+        # the early one must come after that arrival plus the hold uncertainty,
+        # less the minimum outside delay.
+        if direction == "input":
+            allowed = period - setup_uncertainty - budget - arrival
+            hold_allowed = arrival + group["min"] - hold_uncertainty
+            hold_margin = hold_allowed - worst_hold
+        else:
+            allowed = period + arrival - setup_uncertainty - budget
+            hold_allowed = arrival + hold_uncertainty - group["min"]
+            hold_margin = worst_hold - hold_allowed
+        margin = allowed - worst
+        if margin < 0:
+            errors.append(f"{mode} {label} at {corner}: {worst_port} {worst:.3f} ns over {allowed:.3f} ns")
+        if hold_margin < 0:
+            errors.append(f"{mode} {label} at {corner}: hold of {hold_port} {worst_hold:.3f} ns "
+                          f"{'over' if direction == 'input' else 'under'} {hold_allowed:.3f} ns")
+        lines.append(f"{mode:<5} {label[:30]:<30} {corner:<6} {len(members):>5} {budget:>6.2f} {arrival:>7.3f}  "
+                     f"{worst:>11.3f} {allowed:>7.3f} {margin:>7.3f}  {worst_hold:>6.3f} {hold_allowed:>7.3f} "
+                     f"{hold_margin:>7.3f}  {worst_port}, {hold_port}")
     return errors
 
 
 def main():
     parser = argparse.ArgumentParser(description="Port budgets of the block's timing models.")
-    parser.add_argument("--lib", action="append", required=True, help="CORNER=FILE, one for each corner")
-    parser.add_argument("--arrival", required=True, help="mean clock arrival of each corner, from views.sh")
+    parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE, the constraints of each mode")
+    parser.add_argument("--lib", action="append", required=True, help="MODE:CORNER=FILE, late model")
+    parser.add_argument("--min-lib", action="append", required=True, help="MODE:CORNER=FILE, early model")
+    parser.add_argument("--arrival", required=True, help="mean clock arrival of each mode and corner, from views.sh")
     parser.add_argument("--netlist", required=True, help="netlist of the block, for its ports")
-    parser.add_argument("--load", type=float, default=0.01, help="output load in pF, the SDC's set_load")
     options = parser.parse_args()
 
     lines = [RULE, "Port budgets of the timing models (ns)", RULE]
@@ -282,8 +423,8 @@ def main():
             error = f"internal error, {type(error).__name__}: {error}"
         errors = [str(error)]
     lines.append("")
-    lines.append("Setup and hold are the worst of rise and fall. Output delays are read at "
-                 f"{options.load:g} pF.")
+    lines.append("Setup, hold and the late output delay are the worst of rise and fall, the early output delay")
+    lines.append("the least. Output delays are read at the pin's own capacitance plus the SDC's set_load.")
     lines += [f"ERROR {error}" for error in errors[:30]]
     if len(errors) > 30:
         lines.append(f"ERROR and {len(errors) - 30} more")

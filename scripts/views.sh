@@ -3,6 +3,7 @@
 # views.sh : hand-off views of the block for chip integration
 # ==============================================================================
 # Usage: scripts/views.sh [--placement-estimate] [DATABASE]   (from the repository root)
+#        VIEWS_TRIAL=1 writes views from a checkout with local changes, as a trial.
 set -euo pipefail
 
 fail() {
@@ -30,6 +31,13 @@ here="$(cd "$(dirname "$0")" && pwd)"
 
 if [ "$parasitics" = placement ] && [ "$(realpath -m "$out")" = "$(realpath -m build/views)" ]; then
   fail "a placement estimate must not go into build/views, set VIEWS_DIR"
+fi
+
+trial=""
+if [ "$parasitics" = placement ]; then
+  trial="placement estimate"
+elif [ -n "${VIEWS_TRIAL:-}" ]; then
+  trial="VIEWS_TRIAL set"
 fi
 
 # ------------------------------------------------------------------------------
@@ -74,7 +82,7 @@ for corner in "${corners[@]}"; do
   done
 done
 
-for file in "$here/write_views.tcl" "$here/check_abstract.py" "$here/liberty_budgets.py" "$wire_rc"; do
+for file in "$here/write_views.tcl" "$here/check_views_sdc.tcl" "$here/check_abstract.py" "$here/liberty_budgets.py" "$wire_rc"; do
   [ -f "$file" ] || fail "missing $file"
 done
 for mode in "${modes[@]}"; do
@@ -112,77 +120,117 @@ if [ "$parasitics" = signoff ]; then
   done
 fi
 
-# Commit of the checkout that built the database, and of these scripts
-commit_of() {
-  local tree="$1" head
-  head="$(git -C "$tree" rev-parse --short=7 HEAD 2> /dev/null)" || { echo "unknown"; return; }
-  if [ -n "$(git -C "$tree" status --porcelain --untracked-files=no 2> /dev/null)" ]; then
-    echo "$head with local changes"
-  else
-    echo "$head"
+# ------------------------------------------------------------------------------
+# Committed state
+# ------------------------------------------------------------------------------
+# Hand-off views name the commits that built the database and wrote them, so
+# both checkouts must match their commits. A trial records the changes instead.
+declare -A commit
+for tree in "$source_tree" "$here/.."; do
+  tree="$(realpath "$tree")"
+  if ! tip="$(git -C "$tree" rev-parse --short=7 HEAD 2> /dev/null)"; then
+    [ -n "$trial" ] || fail "$tree is not a git checkout"
+    commit[$tree]="unknown"
+    continue
   fi
-}
-built_by="$(commit_of "$source_tree")"
-written_by="$(commit_of "$here/..")"
+  changed="$(git -C "$tree" status --porcelain --untracked-files=no | awk '{ print $NF }' | paste -sd ' ')" \
+    || fail "git status failed in $tree"
+  if [ -z "$changed" ]; then
+    commit[$tree]="$tip"
+  elif [ -n "$trial" ]; then
+    commit[$tree]="$tip with local changes to $changed"
+  else
+    fail "$tree has local changes to tracked files: $changed. Commit them, or set VIEWS_TRIAL=1 for a trial that is not for hand-off"
+  fi
+done
+built_by="${commit[$(realpath "$source_tree")]}"
+written_by="${commit[$(realpath "$here/..")]}"
 
 rm -rf "$out"
 mkdir -p "$work"
 
 # ------------------------------------------------------------------------------
-# Constraints
+# Constraints of the model sessions
 # ------------------------------------------------------------------------------
-for mode in "${modes[@]}"; do
-  cp "$source_tree/constraints/$mode.sdc" "$out/cce_$mode.sdc"
-done
-
 # The models are timed without set_driving_cell, because write_timing_model
-# would fold the delay of the clock port's driver into every arc.
-awk '/^[[:space:]]*set_driving_cell/ || continued {
-       if (!continued) removed++
-       continued = /\\$/
-       next
-     }
-     { print }
-     END { if (!removed) exit 1 }' "$out/cce_func.sdc" > "$work/func_views.sdc" \
-  || fail "no set_driving_cell removed from the func constraints"
+# would fold the delay of the clock port's driver into every arc. The removed
+# lines are read again before the reference pins are chosen.
+for mode in "${modes[@]}"; do
+  awk -v drivers="$work/${mode}_drivers.sdc" '
+    /^[[:space:]]*set_driving_cell/ || continued {
+      if (!continued) removed++
+      continued = /\\$/
+      print > drivers
+      next
+    }
+    { print }
+    END { if (!removed) exit 1 }' "$source_tree/constraints/$mode.sdc" > "$work/${mode}_model.sdc" \
+    || fail "no set_driving_cell removed from the $mode constraints"
+done
 
 # ------------------------------------------------------------------------------
 # OpenROAD sessions
 # ------------------------------------------------------------------------------
-# Every corner gets a session of its own with only its Liberty and SPEF
-# loaded. With several corners in one session the fast model took the slow
-# cell delays and hid the hold misses.
+# Every mode and corner gets a session of its own with only its Liberty and
+# SPEF loaded. With several corners in one session the fast model took the
+# slow cell delays and hid the hold misses.
 session() {
-  local part="$1" log="$work/$1.log" start="$SECONDS" spef=""
-  [ -n "${kit_corner[$part]:-}" ] && spef="$run/parasitics/${kit_corner[$part]}.spef"
-  VIEWS_DATABASE="$database" VIEWS_PART="$part" VIEWS_OUT="$out" \
-    VIEWS_LIBS="${libs[$part]:-}" VIEWS_SDC="$work/func_views.sdc" \
+  local mode="$1" part="$2" name="$1${2:+_$2}" start="$SECONDS" spef="" corner_name="" corner_libs=""
+  local log="$work/$name.log"
+  if [ -n "$part" ]; then
+    spef="$run/parasitics/${kit_corner[$part]}.spef"
+    corner_name="${kit_corner[$part]}"
+    corner_libs="${libs[$part]}"
+  fi
+  VIEWS_DATABASE="$database" VIEWS_PART="${part:-$mode}" VIEWS_OUT="$out" VIEWS_MODE="$mode" \
+    VIEWS_CORNER="$corner_name" VIEWS_LIBS="$corner_libs" \
+    VIEWS_SDC="$work/${mode}_model.sdc" VIEWS_DRIVERS="$work/${mode}_drivers.sdc" \
+    VIEWS_CONSTRAINTS="$source_tree/constraints/$mode.sdc" \
     VIEWS_PARASITICS="$parasitics" VIEWS_SPEF="$spef" VIEWS_RC="$wire_rc" \
-    timeout 7200 openroad -no_splash -exit "$here/write_views.tcl" > "$log" 2>&1 \
-    || { tail -5 "$log"; fail "$part session failed, see $log"; }
-  if grep -q "\[ERROR" "$log"; then
-    grep "\[ERROR" "$log" | head -5
-    fail "$part session logged an error, see $log"
+    timeout 1800 openroad -no_splash -exit "$here/write_views.tcl" > "$log" 2>&1 \
+    || { tail -5 "$log"; fail "$name session failed, see $log"; }
+  if grep -q -E "^Error|\[ERROR" "$log"; then
+    grep -E "^Error|\[ERROR" "$log" | head -5
+    fail "$name session logged an error, see $log"
   fi
   if grep -q -E "\[WARNING STA-[0-9]+\] .*(not found|no valid objects)" "$log"; then
     grep -E "\[WARNING STA-[0-9]+\] .*(not found|no valid objects)" "$log" | head -5
-    fail "$part session read a constraint that matches nothing, see $log"
+    fail "$name session read a constraint that matches nothing, see $log"
   fi
-  echo "$part: $((SECONDS - start)) s"
+  echo "$name: $((SECONDS - start)) s"
 }
 
-session abstract
-for corner in "${corners[@]}"; do
-  session "$corner"
+session abstract ""
+for mode in "${modes[@]}"; do
+  for corner in "${corners[@]}"; do
+    session "$mode" "$corner"
+  done
 done
 
 {
-  printf "%-5s %-9s %s\n" Corner Clock "Mean arrival (ns)"
-  for corner in "${corners[@]}"; do
-    [ -s "$work/arrival_$corner.txt" ] || fail "no clock arrival from the $corner session"
-    cat "$work/arrival_$corner.txt"
+  printf "%-5s %-6s %-9s %s\n" Mode Corner Clock "Mean arrival (ns)"
+  for mode in "${modes[@]}"; do
+    for corner in "${corners[@]}"; do
+      [ -s "$work/arrival_${mode}_$corner.txt" ] || fail "no clock arrival from the $mode $corner session"
+      cat "$work/arrival_${mode}_$corner.txt"
+    done
   done
 } > "$out/cce_clocks.txt"
+
+# The reference pin of each delivered SDC must be the register that the
+# sign-off run's own at_mean_arrival chose in that mode and corner.
+if [ "$parasitics" = signoff ]; then
+  for mode in "${modes[@]}"; do
+    for corner in "${corners[@]}"; do
+      facts="$run/timing/$mode/${kit_corner[$corner]}/sta.tsv"
+      [ -s "$facts" ] || fail "missing $facts"
+      signed="$(awk -F '\t' '$1 == "nearest" { split($2, key, ","); print key[1], substr($2, length(key[1]) + 2) }' "$facts" | sort)"
+      [ -n "$signed" ] || fail "$facts names no reference pin"
+      [ "$signed" = "$(sort "$work/reference_${mode}_$corner.txt")" ] \
+        || fail "the reference pins of cce_${mode}_$corner.sdc are not those of the sign-off run ($facts)"
+    done
+  done
+fi
 
 if [ "$parasitics" = signoff ]; then
   cp "$gds" "$out/cce.gds"
@@ -196,10 +244,9 @@ fi
 # ------------------------------------------------------------------------------
 views=(cce.lef cce.v cce_physical.v cce_clocks.txt)
 for mode in "${modes[@]}"; do
-  views+=("cce_$mode.sdc")
-done
-for corner in "${corners[@]}"; do
-  views+=("cce_$corner.lib")
+  for corner in "${corners[@]}"; do
+    views+=("cce_${mode}_$corner.sdc" "cce_${mode}_$corner.lib" "cce_${mode}_${corner}_min.lib")
+  done
 done
 if [ "$parasitics" = signoff ]; then
   views+=(cce.gds)
@@ -212,63 +259,124 @@ for view in "${views[@]}"; do
   [ -s "$out/$view" ] || fail "missing or empty $out/$view"
 done
 
-# Every model must carry the clock tree arcs of clk and the setup and hold
-# arcs of pix_in_valid against clk, and the operating point of its corner.
+# Every model must carry the clock tree arcs of clk, a setup and a hold arc on
+# one input of its mode, a clock-to-output arc on one output, and the
+# operating point of its corner.
 declare -A voltage=([slow]=1.08 [typ]=1.2 [fast]=1.32)
 declare -A temperature=([slow]=125 [typ]=25 [fast]=-40)
-for corner in "${corners[@]}"; do
-  lib="$out/cce_$corner.lib"
-  awk -v voltage="${voltage[$corner]}" -v temperature="${temperature[$corner]}" '
-    /^[[:space:]]*nom_voltage[[:space:]]*:/     { nom_voltage = $3 + 0 }
-    /^[[:space:]]*nom_temperature[[:space:]]*:/ { nom_temperature = $3 + 0 }
-    /^[[:space:]]*pin[[:space:]]*\(/ {
-      pin = $0
-      sub(/^[^(]*\([[:space:]]*"?/, "", pin)
-      sub(/"?[[:space:]]*\).*$/, "", pin)
-      pin_depth = depth
-    }
-    pin != "" && /^[[:space:]]*timing[[:space:]]*\(/ {
-      arc = 1; arc_depth = depth; related = ""; type = ""
-    }
-    arc && /related_pin[[:space:]]*:/ { related = $3; gsub(/[";]/, "", related) }
-    arc && /timing_type[[:space:]]*:/ { type = $3; gsub(/;/, "", type) }
-    {
-      depth += gsub(/\{/, "{") - gsub(/\}/, "}")
-      if (arc && depth <= arc_depth) {
-        arc = 0
-        if (pin == "clk" && type ~ /clock_tree_path/) clock_tree++
-        if (pin == "pix_in_valid" && related == "clk" && type == "setup_rising") setup++
-        if (pin == "pix_in_valid" && related == "clk" && type == "hold_rising") hold++
-      }
-      if (pin != "" && depth <= pin_depth) pin = ""
-    }
-    END {
-      if (!clock_tree) print "no clock tree arc on clk"
-      if (!setup || !hold) print "no setup or hold arc from clk on pix_in_valid"
-      if (nom_voltage != voltage || nom_temperature != temperature)
-        print "operating point " nom_voltage " V " nom_temperature " C"
-      exit !(clock_tree && setup && hold && nom_voltage == voltage && nom_temperature == temperature)
-    }' "$lib" || fail "$lib is not a complete $corner model"
+declare -A arc_input=([func]=pix_in_valid [shift]="scan_in[0]" [mbist]=pix_in_valid)
+declare -A arc_input_clock=([func]=clk [shift]=ring_clk [mbist]=clk)
+for mode in "${modes[@]}"; do
+  for corner in "${corners[@]}"; do
+    for lib in "$out/cce_${mode}_$corner.lib" "$out/cce_${mode}_${corner}_min.lib"; do
+      awk -v voltage="${voltage[$corner]}" -v temperature="${temperature[$corner]}" \
+          -v input="${arc_input[$mode]}" -v input_clock="${arc_input_clock[$mode]}" '
+        /^[[:space:]]*nom_voltage[[:space:]]*:/     { nom_voltage = $3 + 0 }
+        /^[[:space:]]*nom_temperature[[:space:]]*:/ { nom_temperature = $3 + 0 }
+        /^[[:space:]]*pin[[:space:]]*\(/ {
+          pin = $0
+          sub(/^[^(]*\([[:space:]]*"?/, "", pin)
+          sub(/"?[[:space:]]*\).*$/, "", pin)
+          pin_depth = depth
+        }
+        pin != "" && /^[[:space:]]*timing[[:space:]]*\(/ {
+          arc = 1; arc_depth = depth; related = ""; type = ""
+        }
+        arc && /related_pin[[:space:]]*:/ { related = $3; gsub(/[";]/, "", related) }
+        arc && /timing_type[[:space:]]*:/ { type = $3; gsub(/;/, "", type) }
+        {
+          depth += gsub(/\{/, "{") - gsub(/\}/, "}")
+          if (arc && depth <= arc_depth) {
+            arc = 0
+            if (pin == "clk" && type ~ /clock_tree_path/) clock_tree++
+            if (pin == input && related == input_clock && type == "setup_rising") setup++
+            if (pin == input && related == input_clock && type == "hold_rising") hold++
+            if (pin == "pix_out_valid" && related == "clk" && type == "rising_edge") output++
+          }
+          if (pin != "" && depth <= pin_depth) pin = ""
+        }
+        END {
+          if (!clock_tree) print "no clock tree arc on clk"
+          if (!setup || !hold) print "no setup or hold arc from " input_clock " on " input
+          if (!output) print "no clock-to-output arc from clk on pix_out_valid"
+          if (nom_voltage != voltage || nom_temperature != temperature)
+            print "operating point " nom_voltage " V " nom_temperature " C"
+          exit !(clock_tree && setup && hold && output && nom_voltage == voltage && nom_temperature == temperature)
+        }' "$lib" || fail "$lib is not a complete $mode model at the $corner corner"
+    done
+  done
 done
+
+# ------------------------------------------------------------------------------
+# Delivered constraints on the views alone
+# ------------------------------------------------------------------------------
+# A fresh session a mode and corner reads only the netlist, the SPEF and the
+# kit's views, so that the SDC is seen to stand alone.
+checks=0
+if [ "$parasitics" = signoff ]; then
+  lef="$platform/lef"
+  sram_lef="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+  lefs="$lef/sg13g2_tech.lef $lef/sg13g2_stdcell.lef"
+  for words in 32 48 64; do
+    lefs+=" $sram_lef/RM_IHPSG13_1P_256x${words}_c2_bm_bist.lef"
+  done
+  {
+    echo "Delivered constraints timed on cce.v, cce_CORNER.spef and the kit's Liberty (ns)"
+    echo
+    printf "%-5s %-16s  %8s %8s  %8s %8s  %s\n" Mode Corner Setup Sign-off Hold Sign-off Result
+  } > "$out/constraints.rpt"
+  for mode in "${modes[@]}"; do
+    for corner in "${corners[@]}"; do
+      log="$work/check_${mode}_$corner.log"
+      start="$SECONDS"
+      CHECK_MODE="$mode" CHECK_CORNER="${kit_corner[$corner]}" CHECK_LEFS="$lefs" \
+        CHECK_LIBS="${libs[$corner]}" CHECK_NETLIST="$out/cce.v" CHECK_SPEF="$out/cce_$corner.spef" \
+        CHECK_SDC="$out/cce_${mode}_$corner.sdc" CHECK_REPORT="$run/report.json" \
+        timeout 1800 openroad -no_splash -exit "$here/check_views_sdc.tcl" > "$log" 2>&1 \
+        || checks=1
+      if grep -q "^RESULT .* pass$" "$log" && ! grep -q -E "^(FAULT|Error)|\[ERROR" "$log"; then
+        sed -n 's/^RESULT //p' "$log" >> "$out/constraints.rpt"
+      else
+        checks=1
+        { sed -n 's/^RESULT //p' "$log"; grep -E "^(FAULT|Error)|\[ERROR" "$log" | sed 's/^/  /'; } >> "$out/constraints.rpt"
+        grep -q "^RESULT " "$log" || echo "$mode $corner: no result, see $log" >> "$out/constraints.rpt"
+      fi
+      echo "check $mode $corner: $((SECONDS - start)) s"
+    done
+  done
+  echo >> "$out/constraints.rpt"
+  if [ "$checks" -eq 0 ]; then
+    echo "PASS constraints" >> "$out/constraints.rpt"
+  else
+    echo "FAIL constraints" >> "$out/constraints.rpt"
+  fi
+  cat "$out/constraints.rpt"
+  views+=(constraints.rpt)
+fi
 
 # ------------------------------------------------------------------------------
 # Abstract, port budgets and power
 # ------------------------------------------------------------------------------
-checks=0
 if [ "$parasitics" = signoff ]; then
   python3 "$here/check_abstract.py" --lef "$out/cce.lef" --def "$def" --netlist "$out/cce.v" \
     > "$out/abstract.rpt" 2>&1 || checks=1
   cat "$out/abstract.rpt"
+  budget_models=()
+  for mode in "${modes[@]}"; do
+    budget_models+=(--sdc "$mode=$source_tree/constraints/$mode.sdc")
+    for corner in "${corners[@]}"; do
+      budget_models+=(--lib "$mode:$corner=$out/cce_${mode}_$corner.lib")
+      budget_models+=(--min-lib "$mode:$corner=$out/cce_${mode}_${corner}_min.lib")
+    done
+  done
   python3 "$here/liberty_budgets.py" --arrival "$out/cce_clocks.txt" --netlist "$out/cce.v" \
-    $(for corner in "${corners[@]}"; do echo "--lib $corner=$out/cce_$corner.lib"; done) \
-    > "$out/budgets.rpt" 2>&1 || checks=1
+    "${budget_models[@]}" > "$out/budgets.rpt" 2>&1 || checks=1
   cat "$out/budgets.rpt"
+  views+=(abstract.rpt budgets.rpt)
 
   # Power report
   # The report is delivered with a miss that stands in signoff/pending, but
   # never when the script stopped early or left a rail without its taps.
-  lef="$platform/lef"
-  sram_lef="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
   python3 "$here/ir_em.py" --run "$run" --def "$def" --out "$out/cce_power.rpt" \
     --tech-lef "$lef/sg13g2_tech.lef" --lef "$lef/sg13g2_stdcell.lef" \
     $(for words in 32 48 64; do echo "--lef $sram_lef/RM_IHPSG13_1P_256x${words}_c2_bm_bist.lef"; done) \
@@ -281,14 +389,21 @@ if [ "$parasitics" = signoff ]; then
   fi
   views+=(cce_power.rpt)
 else
-  echo "Abstract, port budgets and power are not checked on a placement estimate"
+  echo "Constraints, abstract, port budgets and power are not checked on a placement estimate"
 fi
 
 # ------------------------------------------------------------------------------
 # Manifest
 # ------------------------------------------------------------------------------
 {
-  echo "Hand-off views of cce"
+  if [ -n "$trial" ]; then
+    echo "Trial views of cce, not for hand-off ($trial)"
+    echo
+    echo "These views were written as a trial. They may come from a checkout with"
+    echo "local changes or from estimated parasitics, and must not be handed off."
+  else
+    echo "Hand-off views of cce"
+  fi
   echo
   printf "%-12s %s\n" Database "$database"
   printf "%-12s %s\n" Size "$(stat -c %s "$database") bytes"
@@ -301,14 +416,19 @@ fi
   else
     printf "%-12s %s\n" Parasitics "placement estimate, not for hand-off"
   fi
+  printf "%-12s %s\n" Models "cce_MODE_CORNER.lib for read_liberty -max, cce_MODE_CORNER_min.lib for -min"
   echo
-  printf "%-16s %12s  %s\n" File Bytes sha256
+  printf "%-24s %12s  %s\n" File Bytes sha256
   for view in "${views[@]}"; do
-    printf "%-16s %12s  %s\n" "$view" "$(stat -c %s "$out/$view")" "$(sha256sum "$out/$view" | cut -c1-64)"
+    printf "%-24s %12s  %s\n" "$view" "$(stat -c %s "$out/$view")" "$(sha256sum "$out/$view" | cut -c1-64)"
   done
 } > "$out/views.txt"
 [ -s "$out/views.txt" ] || fail "missing manifest"
 
 cat "$out/views.txt"
-[ "$checks" -eq 0 ] || fail "the abstract, the port budgets or the power report failed, see $out"
-echo "PASS views: ${#views[@]} views of $database in $out, $SECONDS s"
+[ "$checks" -eq 0 ] || fail "the constraints, the abstract, the port budgets or the power report failed, see $out"
+if [ -n "$trial" ]; then
+  echo "PASS views (trial, not for hand-off): ${#views[@]} views of $database in $out, $SECONDS s"
+else
+  echo "PASS views: ${#views[@]} views of $database in $out, $SECONDS s"
+fi

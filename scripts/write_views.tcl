@@ -1,5 +1,5 @@
 # ==============================================================================
-# write_views.tcl : abstract, netlists and timing models
+# write_views.tcl : abstract, netlists, timing models and constraints
 # ==============================================================================
 
 foreach name {VIEWS_DATABASE VIEWS_PART VIEWS_OUT} {
@@ -209,16 +209,18 @@ if {$part eq "abstract"} {
   write_verilog -include_pwr_gnd $out/cce_physical.v
   exit
 }
-
 # ------------------------------------------------------------------------------
 # Corner libraries and database
 # ------------------------------------------------------------------------------
-foreach name {VIEWS_LIBS VIEWS_SDC VIEWS_PARASITICS} {
+foreach name {VIEWS_MODE VIEWS_CORNER VIEWS_LIBS VIEWS_SDC VIEWS_DRIVERS VIEWS_CONSTRAINTS VIEWS_PARASITICS} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "setting $name is missing"
   }
 }
 if {$part ni {slow typ fast}} { error "unknown part $part" }
+set mode   $::env(VIEWS_MODE)
+set corner $::env(VIEWS_CORNER)
+set name   cce_${mode}_$part
 
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
@@ -230,33 +232,37 @@ if {$block eq "NULL"} { error "no block in $database" }
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-switch $::env(VIEWS_PARASITICS) {
-  signoff {
-    # The sign-off run's own extraction of this database at this corner, so
-    # that the model times exactly the parasitics that were signed off.
-    set spef $::env(VIEWS_SPEF)
-    if {![file exists $spef]} { error "missing parasitics $spef" }
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-    if {$divider eq ""} { error "$spef has no DIVIDER" }
-    sta::set_path_divider $divider
-    read_spef $spef
-    sta::set_path_divider /
-  }
-  placement {
-    source $::env(VIEWS_RC)
-    estimate_parasitics -placement
-  }
-  default {
-    error "unknown parasitics source $::env(VIEWS_PARASITICS)"
+proc load_parasitics {} {
+  switch $::env(VIEWS_PARASITICS) {
+    signoff {
+      # The sign-off run's own extraction of this database at this corner, so
+      # that the model times exactly the parasitics that were signed off.
+      set spef $::env(VIEWS_SPEF)
+      if {![file exists $spef]} { error "missing parasitics $spef" }
+      set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+      if {$divider eq ""} { error "$spef has no DIVIDER" }
+      sta::set_path_divider $divider
+      read_spef $spef
+      sta::set_path_divider /
+    }
+    placement {
+      source $::env(VIEWS_RC)
+      estimate_parasitics -placement
+    }
+    default {
+      error "unknown parasitics source $::env(VIEWS_PARASITICS)"
+    }
   }
 }
+load_parasitics
 
 # ------------------------------------------------------------------------------
-# Constraints and timing model
+# Constraints
 # ------------------------------------------------------------------------------
 # The port budgets of the SDC measure the propagated clock arrival, which
 # needs the parasitics above and this flag before the file is read.
 set ::clock_tree_built 1
+set ::sta_continue_on_error 0
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
@@ -265,10 +271,209 @@ report_worst_slack -min
 report_tns
 
 # Mean clock arrival at the registers, which the port budgets count from
-set arrival [open $out/work/arrival_$part.txt w]
+set arrival [open $out/work/arrival_${mode}_$part.txt w]
 foreach clock {clk ring_clk} {
-  puts $arrival [format "%-5s %-9s %.4f" $part $clock [mean_clock_arrival $clock]]
+  puts $arrival [format "%-5s %-5s %-9s %.4f" $mode $part $clock [mean_clock_arrival $clock]]
 }
 close $arrival
 
-write_timing_model -library_name cce_$part -cell_name cce $out/cce_$part.lib
+# ------------------------------------------------------------------------------
+# Late timing model
+# ------------------------------------------------------------------------------
+# Once the SDC has asked for an arrival, each net keeps a reduced model that
+# holds the SDC's set_load, and write_timing_model would add its own load axis
+# on top. The load is removed and the parasitics read again first.
+set_load 0 [all_outputs]
+load_parasitics
+
+write_timing_model -library_name $name -cell_name cce $out/work/$name.lib
+
+# ------------------------------------------------------------------------------
+# Clock-to-output arrivals
+# ------------------------------------------------------------------------------
+# {port clock edge transition side} ns, from the arrivals at each output port
+# as write_timing_model takes them: the latest or earliest path from each
+# clock edge, less the edge's time.
+proc output_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach port [all_outputs] {
+    set port_name [get_full_name $port]
+    foreach vertex [[sta::get_port_pin $port] vertices] {
+      foreach transition {rise fall} {
+        foreach side {min max} {
+          set paths [$vertex path_iterator $transition $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+            set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+            set time [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [[sta::find_clock $clock] time $edge]]}]
+            set key [list $port_name $clock $edge $transition $side]
+            if {[dict exists $found $key]} {
+              set time [tcl::mathfunc::$side $time [dict get $found $key]]
+            }
+            dict set found $key $time
+          }
+          $paths finish
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set derated [output_arrivals]
+
+# write_timing_model leaves out the derates, so the raw late arrival that its
+# tables hold is measured with them set to 1 and the SDC's own set back after.
+set derate_lines [regexp -all -inline -line {^\s*set_timing_derate\s.*$} [read [set file [open $::env(VIEWS_SDC)]]]]
+close $file
+if {![llength $derate_lines]} { error "no set_timing_derate in $::env(VIEWS_SDC)" }
+foreach side {-early -late} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate $side $kind 1.0
+  }
+}
+set raw [output_arrivals]
+foreach line $derate_lines {
+  uplevel #0 $line
+}
+
+# ------------------------------------------------------------------------------
+# Late and early models
+# ------------------------------------------------------------------------------
+# Each clock-to-output table is moved so that it holds the derated late (or
+# early) arrival of its own transition at the port's own load. The load slope
+# stays the one that write_timing_model took from the output driver's own
+# table without derate: early and late differ in it only by the 5% derate on
+# the last stage's load term, about 2 ps at 10 fF on a sg13g2_buf_1.
+set clock_of {}
+foreach clock [all_clocks] {
+  foreach source_pin [$clock sources] {
+    dict set clock_of [get_full_name $source_pin] [get_full_name $clock]
+  }
+}
+
+proc shifted {text side} {
+  upvar #0 derated derated raw raw clock_of clock_of
+  set lines {}
+  set port ""
+  set table ""
+  set done 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> port]} {
+      set related ""
+      set type ""
+      set table ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+      if {$type eq "combinational"} {
+        error "$port has a combinational arc from $related, for which no early arrival is measured"
+      }
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> transition]} {
+      # The clock tree arcs of the clock ports stay as written, raw.
+      if {$type in {rising_edge falling_edge}} {
+        set table $transition
+      } elseif {![string match *clock_tree_path $type]} {
+        error "$port: a delay table under $type"
+      }
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head numbers tail] && $table ne ""} {
+      if {![dict exists $clock_of $related]} { error "$port: $related is not a clock port" }
+      set clock [dict get $clock_of $related]
+      set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+      set late_key [list $port $clock $edge $table max]
+      set key [list $port $clock $edge $table $side]
+      foreach arrivals [list $derated $raw] which {derated raw} {
+        if {![dict exists $arrivals $key] || ![dict exists $arrivals $late_key]} {
+          error "$port: no $which $side arrival of a $table transition from the $edge edge of $clock"
+        }
+      }
+      set offset [expr {[dict get $derated $key] - [dict get $raw $late_key]}]
+      set values [lmap value [split $numbers ,] { format %.5f [expr {[string trim $value] + $offset}] }]
+      set line "$head[join $values ,]$tail"
+      set table ""
+      incr done
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+      set table ""
+    }
+    lappend lines $line
+  }
+  return [list [join $lines \n] $done]
+}
+
+set source [open $out/work/$name.lib]
+set text [read $source]
+close $source
+foreach side {max min} file [list $name ${name}_min] {
+  lassign [shifted $text $side] written count
+  if {!$count} { error "no clock-to-output table in $out/work/$name.lib" }
+  regsub {^library \(\S+\) \{} $written "library ($file) \{" written
+  set note [expr {$side eq "max"
+    ? "Late model of cce, $mode mode, $corner, for read_liberty -max. Clock-to-output tables hold\n   the late arrival with the derate of the constraints, at the port's own load."
+    : "Early model of cce, $mode mode, $corner, for read_liberty -min. Clock-to-output tables hold\n   the early arrival with the derate of the constraints, at the port's own load."}]
+  set target [open $out/$file.lib w]
+  puts $target "/* $note */"
+  puts -nonewline $target $written
+  close $target
+  puts "$file.lib: $count clock-to-output tables moved"
+}
+
+# ------------------------------------------------------------------------------
+# Constraints of the views
+# ------------------------------------------------------------------------------
+# The port drivers are put back, so that the reference registers are those
+# that the delivered constraints time, and each reference is written out.
+read_sdc $::env(VIEWS_DRIVERS)
+array unset ::clock_arrival::chosen
+
+set source [open $::env(VIEWS_CONSTRAINTS)]
+set text [read $source]
+close $source
+
+set references {}
+set replaced {}
+foreach {line variable clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $text] {
+  lassign [at_mean_arrival $clock] - - - pin
+  if {$pin eq ""} { error "no reference register for $clock" }
+  set pin_name [get_full_name $pin]
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set at_pin [sta::time_sta_ui [lindex [dict get $rising $clock] 1]]
+  lappend references [format "#   %-9s %6.3f %6.3f  %s" $clock [mean_clock_arrival $clock] $at_pin $pin_name]
+  lappend replaced "\{*\}\$$variable" "-clock $clock -reference_pin \[get_pins \{$pin_name\}\]"
+  dict set chosen $clock $pin_name
+}
+if {![llength $references]} { error "no at_mean_arrival in $::env(VIEWS_CONSTRAINTS)" }
+
+set lines {}
+set headed 0
+foreach line [split [string trimright $text \n] \n] {
+  if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line] || [regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s} $line]} {
+    if {!$headed} {
+      lappend lines "# Reference registers nearest the mean clock arrival at $corner, with the" \
+                    "# port drivers below and the sign-off parasitics (ns):" \
+                    [format "#   %-9s %6s %6s  %s" Clock Mean Pin "Reference pin"] {*}$references
+      set headed 1
+    }
+    continue
+  }
+  regsub {^# \S+\.sdc : (.*)$} $line "# $name.sdc : \\1, $part corner" line
+  set line [string map $replaced $line]
+  lappend lines $line
+  if {[regexp {^\s*set_clock_uncertainty\s} $line]} { set last_clock [llength $lines] }
+}
+if {![info exists last_clock]} { error "no set_clock_uncertainty in $::env(VIEWS_CONSTRAINTS)" }
+set lines [linsert $lines $last_clock "" "# The netlist holds the built clock tree." "set_propagated_clock \[all_clocks\]"]
+set text [join $lines \n]
+foreach word {at_mean_arrival mean_clock_arrival "\{*\}\$" sdc.tcl} {
+  if {[string first $word $text] >= 0} { error "$name.sdc still holds '$word'" }
+}
+
+set target [open $out/$name.sdc w]
+puts $target $text
+close $target
+
+set record [open $out/work/reference_${mode}_$part.txt w]
+dict for {clock pin_name} $chosen {
+  puts $record "$clock $pin_name"
+}
+close $record
