@@ -11,14 +11,6 @@ import re
 import sys
 import traceback
 
-# Ports whose paths the mode's case analysis blocks inside the block, so that
-# its models carry no arc for them although its SDC gives them a budget
-BLOCKED = {
-    "func":  ["scan_in*"],
-    "mbist": ["scan_in*"],
-    "shift": [],
-}
-
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 RULE = "=" * 100
 
@@ -217,7 +209,7 @@ def read_constraints(path):
                                    + r"\s+" + PORTS, line):
             if match[2] not in references:
                 raise CheckError(f"{where}: ${match[2]} is not set from at_mean_arrival above")
-            found["delays"].append((match[1] + "put", references[match[2]], match[3], float(match[4]),
+            found["delays"].append((match[1], references[match[2]], match[3], float(match[4]),
                                     match[5].strip("{}").split(), where))
         elif re.fullmatch(r"set\s+\w+\s+" + PORTS, line) or line == "source /opt/signoff/sdc.tcl" or IGNORED.match(line):
             continue
@@ -282,8 +274,6 @@ def check(options, lines):
         if mode not in constraints:
             errors.append(f"a model of {mode} mode, which has no --sdc")
     for mode in constraints:
-        if mode not in BLOCKED:
-            errors.append(f"{mode} is not a mode that this check knows")
         for corner in corners:
             if (mode, corner) not in late:
                 errors.append(f"no late model of {mode} mode at {corner}")
@@ -291,7 +281,7 @@ def check(options, lines):
                 errors.append(f"no early model of {mode} mode at {corner}")
 
     header = (f"{'Mode':<5} {'Ports':<30} {'Corner':<6} {'Count':>5} {'Budget':>6} {'Arrival':>7}  "
-              f"{'Setup/delay':>11} {'Allowed':>7} {'Margin':>7}  {'Hold':>6} {'Allowed':>7} {'Margin':>7}  Worst port")
+              f"{'Setup/delay':>11} {'Allowed':>7} {'Margin':>7}  {'Hold':>6} {'Allowed':>7} {'Margin':>7}  Worst setup, hold")
     lines += [header, "-" * len(header)]
     for mode, sdc in constraints.items():
         for corner in corners:
@@ -323,7 +313,6 @@ def check_mode(mode, corner, sdc, models, ports, arrivals, lines):
             continue
         arrival = arrivals[(mode, corner, clock)]
         held = [port for port in members if port in sdc["held"]]
-        blocked = matching(members, BLOCKED.get(mode, []))
         worst, worst_port, worst_hold, hold_port = None, None, None, None
         for port in members:
             if ports[port] != direction:
@@ -346,11 +335,7 @@ def check_mode(mode, corner, sdc, models, ports, arrivals, lines):
                     timed[side] = arcs(pin, clock_ports[0], "rising_edge", templates, load, where, pick)
             if len(timed) != 2:
                 continue
-            has_arcs = any(value is not None for value in
-                           (list(timed["late"]) if direction == "input" else [timed["late"], timed["early"]]))
-            if port in held or port in blocked:
-                if has_arcs and port in blocked:
-                    errors.append(f"{mode} {corner}: {port} is listed as blocked but has arcs from {clock}")
+            if port in held:
                 continue
             if direction == "input":
                 setup, hold = timed["late"]
@@ -371,11 +356,9 @@ def check_mode(mode, corner, sdc, models, ports, arrivals, lines):
                 worst, worst_port = value, port
 
         if worst is None:
-            if len(set(held) | set(blocked)) < len(members):
-                continue
-            reason = "held by case analysis" if len(held) == len(members) else "blocked in this mode"
-            lines.append(f"{mode:<5} {label[:30]:<30} {corner:<6} {len(members):>5} {budget:>6.2f} {arrival:>7.3f}  "
-                         f"{reason}")
+            if len(held) == len(members):
+                lines.append(f"{mode:<5} {label[:30]:<30} {corner:<6} {len(members):>5} {budget:>6.2f} "
+                             f"{arrival:>7.3f}  held by case analysis")
             continue
 
         # Inputs: the outside delay counts from the mean register arrival, so
