@@ -411,6 +411,7 @@ foreach side {max min} file [list $name ${name}_min] {
   set note [expr {$side eq "max"
     ? "Late model of cce, $mode mode, $corner, for read_liberty -max. Clock-to-output tables hold\n   the late arrival with the derate of the constraints, at the port's own load."
     : "Early model of cce, $mode mode, $corner, for read_liberty -min. Clock-to-output tables hold\n   the early arrival with the derate of the constraints, at the port's own load."}]
+  append note "\n   Setup, hold and clock tree arcs are as write_timing_model writes them, without derate."
   set target [open $out/$file.lib w]
   puts $target "/* $note */"
   puts -nonewline $target $written
