@@ -5,14 +5,15 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
 import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ir_em import (CheckError, Tokens, number, need_file, read_def_pins, read_def_sections,  # noqa: E402
-                   read_def_vias, read_special_nets, read_technology, tokenize, transform)
+from ir_em import (TOKEN, CheckError, Tokens, number, need_file, read_def_components, read_def_pins,  # noqa: E402
+                   read_def_sections, read_def_vias, read_special_nets, read_technology, tokenize, transform)
 
 EPSILON = 1e-3
 FULL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -36,6 +37,13 @@ EDGES = [
     ("ring_*",     "south"),
 ]
 EDGE_LAYERS = {"west": {"Metal3", "Metal5"}, "east": {"Metal3", "Metal5"}, "south": {"Metal2", "Metal4"}}
+
+OXIDES = ("OXIDE1", "OXIDE2", "OXIDE3", "OXIDE4")
+ANTENNA_CELL_CLASS = "CORE ANTENNACELL"
+
+# Antenna areas are sums of the kit's values, which carry at most five
+# decimals, and the abstract states them to six.
+AREA_TOLERANCE_UM2 = 1e-5
 
 
 # ------------------------------------------------------------------------------
@@ -142,7 +150,8 @@ def rectangle(words, where):
 
 
 def read_pin(tokens, name, macro):
-    pin = {"direction": None, "use": None, "ports": []}
+    pin = {"direction": None, "use": None, "ports": [], "gate": [], "diff": []}
+    model = "OXIDE1"
     while not tokens.at_end(name):
         if tokens.peek().upper() == "PORT":
             tokens.take()
@@ -151,7 +160,7 @@ def read_pin(tokens, name, macro):
                 words = tokens.statement()
                 if words[0].upper() == "LAYER":
                     layer = words[1]
-                elif words[0].upper() == "RECT" and len(words) == 5:
+                elif words[0].upper() == "RECT" and len(words) == 5 and layer is not None:
                     port.append((layer, rectangle(words[1:], tokens.source)))
                 else:
                     macro["unread"].append(f"pin {name}: {' '.join(words[:3])}")
@@ -159,12 +168,162 @@ def read_pin(tokens, name, macro):
             pin["ports"].append(port)
             continue
         words = tokens.statement()
-        if words and words[0].upper() == "DIRECTION":
+        key = words[0].upper() if words else ""
+        if key == "DIRECTION" and len(words) == 2:
             pin["direction"] = words[1].upper()
-        elif words and words[0].upper() == "USE":
+        elif key == "USE" and len(words) == 2:
             pin["use"] = words[1].upper()
+        elif key == "ANTENNAMODEL" and len(words) == 2 and words[1].upper() in OXIDES:
+            model = words[1].upper()
+        elif key in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and antenna_value(words) is not None:
+            entry = (antenna_value(words), words[3] if len(words) == 4 else None, model)
+            pin["gate" if key == "ANTENNAGATEAREA" else "diff"].append(entry)
+        else:
+            macro["unread"].append(f"pin {name}: {' '.join(words[:5])}")
     tokens.position += 2
     return pin
+
+
+def antenna_value(words):
+    if len(words) not in (2, 4) or (len(words) == 4 and words[2].upper() != "LAYER"):
+        return None
+    try:
+        value = float(words[1])
+    except ValueError:
+        return None
+    return value if math.isfinite(value) and value >= 0 else None
+
+
+# ------------------------------------------------------------------------------
+# Antenna areas of the kit's cells and macros
+# ------------------------------------------------------------------------------
+# A pin may list its gate area once for each layer that reaches the gate
+# (the SRAMs' A_BIST_EN: 1.43 um2 on Metal2, 27.17 on Metal3). The values
+# grow with the layers, so the largest one is the pin's gate area.
+def read_cell_antennas(path, cells):
+    need_file(path, "cell LEF")
+    with open(path) as stream:
+        tokens = Tokens(tokenize(stream.read()), path)
+    while tokens.more():
+        key = tokens.take().upper()
+        if key == "END" and tokens.peek().upper() == "LIBRARY":
+            break
+        if key == "MACRO":
+            name = tokens.take()
+            cell = {"class": None, "pins": {}, "source": path}
+            while not tokens.at_end(name):
+                word = tokens.peek().upper()
+                if word == "PIN":
+                    tokens.take()
+                    pin = tokens.take()
+                    cell["pins"][pin] = read_cell_pin(tokens, pin, f"{path}: {name}")
+                elif word == "OBS":
+                    while tokens.take().upper() != "END":
+                        pass
+                else:
+                    words = tokens.statement()
+                    if words and words[0].upper() == "CLASS":
+                        cell["class"] = " ".join(words[1:]).upper()
+            tokens.position += 2
+            if name in cells:
+                raise CheckError(f"cell {name} is defined in {cells[name]['source']} and in {path}")
+            cells[name] = cell
+        elif key in ("LAYER", "VIA", "VIARULE", "SITE", "NONDEFAULTRULE", "ARRAY"):
+            tokens.skip_block(tokens.take())
+        elif key in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
+            tokens.skip_block(key)
+        elif key == "BEGINEXT":
+            while tokens.take().upper() != "ENDEXT":
+                pass
+        elif key != ";":
+            while tokens.take() != ";":
+                pass
+
+
+def read_cell_pin(tokens, name, where):
+    pin = {"use": None, "gate": 0.0, "diff": 0.0}
+    model = "OXIDE1"
+    while not tokens.at_end(name):
+        if tokens.peek().upper() == "PORT":
+            while tokens.take().upper() != "END":
+                pass
+            continue
+        words = tokens.statement()
+        key = words[0].upper() if words else ""
+        if key == "USE" and len(words) == 2:
+            pin["use"] = words[1].upper()
+        elif key == "ANTENNAMODEL":
+            model = words[1].upper() if len(words) == 2 else None
+        elif key in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+            value = antenna_value(words)
+            if value is None:
+                raise CheckError(f"{where} pin {name}: '{' '.join(words)}' is not understood")
+            if key == "ANTENNADIFFAREA":
+                pin["diff"] = max(pin["diff"], value)
+            elif model == "OXIDE1":
+                pin["gate"] = max(pin["gate"], value)
+            else:
+                raise CheckError(f"{where} pin {name}: a gate area of model {model}, which this check does not read")
+    tokens.position += 2
+    return pin
+
+
+# ------------------------------------------------------------------------------
+# Connections of the routed DEF
+# ------------------------------------------------------------------------------
+# Only the connection list ahead of the first '+' of each net is tokenized.
+# The routing behind it holds no semicolon until the net's end.
+def read_def_nets(path):
+    need_file(path, "DEF")
+    nets, words, inside, routing, count = {}, [], False, False, None
+    with open(path) as stream:
+        for line in stream:
+            if not inside:
+                inside = line.startswith("NETS ")
+                if inside:
+                    count = int(number(line.split()[1], path))
+                continue
+            if routing:
+                routing = ";" not in line
+                continue
+            if line.startswith("END NETS"):
+                if words:
+                    raise CheckError(f"{path}: net '{' '.join(words[:2])}' has no closing semicolon")
+                if len(nets) != count:
+                    raise CheckError(f"{path}: {len(nets)} nets read, the NETS section announces {count}")
+                return nets
+            tokens = TOKEN.findall(line)
+            for index, word in enumerate(tokens):
+                if word in ("+", ";"):
+                    add_def_net(nets, words, path)
+                    words = []
+                    routing = word == "+" and ";" not in tokens[index:]
+                    if word == ";" and tokens[index + 1:]:
+                        raise CheckError(f"{path}: a second statement follows a net on one line: {line.strip()[:80]}")
+                    break
+                words.append(word)
+    raise CheckError(f"{path}: no NETS section or no END NETS")
+
+
+def add_def_net(nets, words, path):
+    if len(words) < 2 or words[0] != "-":
+        raise CheckError(f"{path}: net statement '{' '.join(words[:6])}' is not understood")
+    name, connections = words[1], words[2:]
+    if len(connections) % 4:
+        raise CheckError(f"{path}: connections of net {name} are not understood")
+    net = {"pins": [], "terms": []}
+    for index in range(0, len(connections), 4):
+        opening, owner, pin, closing = connections[index:index + 4]
+        if opening != "(" or closing != ")" or owner == "*":
+            raise CheckError(f"{path}: connection '{' '.join(connections[index:index + 4])}' of net {name} "
+                             f"is not understood")
+        if owner == "PIN":
+            net["pins"].append(pin)
+        else:
+            net["terms"].append((owner, pin))
+    if name in nets:
+        raise CheckError(f"{path}: net {name} appears twice")
+    nets[name] = net
 
 
 # ------------------------------------------------------------------------------
@@ -264,6 +423,9 @@ def check(options, lines):
         if counts:
             lines.append(f"{'  ' + edge:<22} " + ", ".join(f"{count} on {layer}" for layer, count in sorted(counts.items())))
 
+    # Antenna areas
+    errors += check_antennas(options, macro, signal, sections, scale, lines)
+
     # Supply taps
     tap_rects = []
     for net, use in SUPPLIES.items():
@@ -360,6 +522,102 @@ def check(options, lines):
     return errors
 
 
+def check_antennas(options, macro, signal, sections, scale, lines):
+    errors = []
+    cells = {}
+    for path in options.cell_lef:
+        read_cell_antennas(path, cells)
+    masters = {name: entry["master"] for name, entry in
+               read_def_components(sections["COMPONENTS"], scale, options.def_file).items()}
+    nets = read_def_nets(options.def_file)
+    pin_net = {}
+    for net_name, net in nets.items():
+        for pin in net["pins"]:
+            if pin in pin_net:
+                errors.append(f"pin {pin} is on the nets {pin_net[pin]} and {net_name}")
+            pin_net[pin] = net_name
+    declared = {pin["name"]: pin["net"] for pin in read_def_pins(sections["PINS"], scale, options.def_file)}
+
+    for name, pin in macro["pins"].items():
+        if name not in signal and (pin["gate"] or pin["diff"]):
+            errors.append(f"supply pin {name} carries antenna areas")
+
+    # Expected areas from the DEF and the cell LEFs
+    expected = {}
+    for name in sorted(signal):
+        net_name = pin_net.get(name)
+        if net_name != declared.get(name):
+            errors.append(f"pin {name} is on net {net_name} in NETS and on {declared.get(name)} in PINS")
+        if net_name is None:
+            expected[name] = (0.0, 0.0, 0)
+            continue
+        net = nets[net_name]
+        if len(net["pins"]) > 1:
+            errors.append(f"net {net_name} joins the pins {', '.join(sorted(net['pins']))}, "
+                          f"which this check does not expect")
+        gate, diff, diodes = 0.0, 0.0, 0
+        for instance, term in net["terms"]:
+            master = masters.get(instance)
+            if master is None:
+                errors.append(f"net {net_name} names the component {instance}, which the DEF does not place")
+                continue
+            cell = cells.get(master)
+            if cell is None:
+                errors.append(f"{instance} is a {master}, which no cell LEF defines")
+                continue
+            cell_pin = cell["pins"].get(term)
+            if cell_pin is None:
+                errors.append(f"{instance} ({master}) has no pin {term}")
+                continue
+            if cell_pin["use"] in ("POWER", "GROUND"):
+                errors.append(f"signal net {net_name} reaches the supply pin {instance}/{term}")
+            gate += cell_pin["gate"]
+            diff += cell_pin["diff"]
+            diodes += cell["class"] == ANTENNA_CELL_CLASS
+        expected[name] = (gate, diff, diodes)
+
+    # Stated areas against them
+    wrong = []
+    for name, pin in sorted(signal.items()):
+        layers = {layer for port in pin["ports"] for layer, _ in port}
+        for kind in ("gate", "diff"):
+            statement = "ANTENNAGATEAREA" if kind == "gate" else "ANTENNADIFFAREA"
+            entries = pin[kind]
+            if len(entries) != 1:
+                errors.append(f"pin {name} has {len(entries)} {statement} statements, expected one")
+                continue
+            value, layer, model = entries[0]
+            if kind == "gate" and model != "OXIDE1":
+                errors.append(f"pin {name} states its gate area under {model}, not OXIDE1")
+            if layer is not None and layer not in layers:
+                errors.append(f"pin {name} states {statement} on {layer}, but its shapes are on {', '.join(sorted(layers))}")
+            if name not in expected:
+                continue
+            wanted = expected[name][0 if kind == "gate" else 1]
+            if abs(value - wanted) > AREA_TOLERANCE_UM2:
+                wrong.append(f"pin {name} {statement} {value:g}, the layout gives {wanted:.6f} um2")
+    errors += wrong[:10]
+    if len(wrong) > 10:
+        errors.append(f"and {len(wrong) - 10} more pins with a wrong antenna area")
+
+    inputs = [name for name in expected if signal[name]["direction"] == "INPUT"]
+    outputs = [name for name in expected if signal[name]["direction"] == "OUTPUT"]
+    with_diode = sum(1 for value in expected.values() if value[2])
+    lines.append(f"{'Antenna areas':<22} {len(expected)} pins against {len(nets)} nets of the DEF, "
+                 f"within {AREA_TOLERANCE_UM2:g} um2")
+    lines.append(f"{'  with a diode':<22} {with_diode} pins")
+    if inputs:
+        top = max(inputs, key=lambda key: expected[key][0])
+        lines.append(f"{'  input gate':<22} {min(expected[key][0] for key in inputs):.4f} to "
+                     f"{expected[top][0]:.4f} um2, largest on {top}")
+    if outputs:
+        low = min(outputs, key=lambda key: expected[key][1])
+        high = max(outputs, key=lambda key: expected[key][1])
+        lines.append(f"{'  output diffusion':<22} {expected[low][1]:.4f} um2 on {low} to "
+                     f"{expected[high][1]:.4f} um2 on {high}")
+    return errors
+
+
 def covered_area(rects, die):
     # Area of the union, on a grid of the rectangles' own edges
     xs = sorted({die[0], die[2]} | {value for rect in rects for value in (rect[0], rect[2])})
@@ -407,6 +665,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the same database")
     parser.add_argument("--netlist", required=True, help="netlist of the same database, for the port list")
     parser.add_argument("--tech-lef", default=os.path.join(flow_home, "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--cell-lef", action="append", required=True,
+                        help="LEF of the standard cells or of a macro, once for each file")
     options = parser.parse_args()
 
     lines = [f"Abstract {options.lef}", f"Layout   {options.def_file}", ""]

@@ -172,6 +172,8 @@ if {$part eq "abstract"} {
   puts "TopMetal2 obstruction: [llength $shapes] shapes, [llength $kept] grown rectangles, [llength $obstruction] after the [llength $pins] pins"
 
   # Replace the full TopMetal2 rectangle of the stock abstract
+  # The antenna areas of the pins are added by lef_antenna.py, which writes
+  # cce.lef from this file.
   set source [open $out/work/cce_full.lef]
   set text [read $source]
   close $source
@@ -181,7 +183,7 @@ if {$part eq "abstract"} {
   foreach rect [lsort -real -index 1 [lsort -real -index 0 $obstruction]] {
     append rects [format "     RECT  %s ;\n" [join [lmap value $rect {format %g [expr {$value / double($dbu)}]}] " "]]
   }
-  set target [open $out/cce.lef w]
+  set target [open $out/work/cce_obstructed.lef w]
   puts -nonewline $target [string map [list $full $rects] $text]
   close $target
 
