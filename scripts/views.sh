@@ -82,7 +82,8 @@ for corner in "${corners[@]}"; do
   done
 done
 
-for file in "$here/write_views.tcl" "$here/check_views_sdc.tcl" "$here/check_abstract.py" "$here/liberty_budgets.py" "$wire_rc"; do
+for file in "$here/write_views.tcl" "$here/lef_antenna.py" "$here/check_views_sdc.tcl" "$here/check_abstract.py" \
+            "$here/liberty_budgets.py" "$wire_rc"; do
   [ -f "$file" ] || fail "missing $file"
 done
 for mode in "${modes[@]}"; do
@@ -201,6 +202,13 @@ session() {
 }
 
 session abstract ""
+
+# Antenna areas of the abstract
+# The Tcl binding of odb returns no antenna areas, so this step runs in
+# OpenROAD's Python.
+timeout 600 openroad -no_splash -python -exit "$here/lef_antenna.py" \
+  --database "$database" --lef "$work/cce_obstructed.lef" --out "$out/cce.lef" \
+  > "$work/antenna.log" 2>&1 || { cat "$work/antenna.log"; fail "antenna areas of the abstract failed"; }
 for mode in "${modes[@]}"; do
   for corner in "${corners[@]}"; do
     session "$mode" "$corner"
@@ -359,6 +367,8 @@ fi
 # ------------------------------------------------------------------------------
 if [ "$parasitics" = signoff ]; then
   python3 "$here/check_abstract.py" --lef "$out/cce.lef" --def "$def" --netlist "$out/cce.v" \
+    --cell-lef "$lef/sg13g2_stdcell.lef" \
+    $(for words in 32 48 64; do echo "--cell-lef $sram_lef/RM_IHPSG13_1P_256x${words}_c2_bm_bist.lef"; done) \
     > "$out/abstract.rpt" 2>&1 || checks=1
   cat "$out/abstract.rpt"
   budget_models=()
