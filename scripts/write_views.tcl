@@ -326,10 +326,105 @@ proc output_arrivals {} {
 
 set derated [output_arrivals]
 
-# write_timing_model leaves out the derates, so the raw late arrival that its
-# tables hold is measured with them set to 1 and the SDC's own set back after.
-set derate_lines [regexp -all -inline -line {^\s*set_timing_derate\s.*$} [read [set file [open $::env(VIEWS_SDC)]]]]
-close $file
+# ------------------------------------------------------------------------------
+# Input margins and clock latency
+# ------------------------------------------------------------------------------
+# The input delays are put on the ideal edge of their clock, at 0 ns, so that a
+# path from an input holds only the block's own data and capture clock paths.
+# The reset ports keep no input delay, as write_timing_model times them.
+set source [open $::env(VIEWS_SDC)]
+set text [read $source]
+close $source
+set ideal_clock {}
+foreach {line variable clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $text] {
+  dict set ideal_clock $variable $clock
+}
+set ideal 0
+foreach {line variable side ports} [regexp -all -inline -line {^\s*set_input_delay\s+\{\*\}\$(\w+)\s+(-max|-min)\s+\S+\s+(\[get_ports\s[^\]]+\])\s*$} $text] {
+  if {![dict exists $ideal_clock $variable]} { error "\$$variable of '$line' is not set from at_mean_arrival" }
+  set clock [dict get $ideal_clock $variable]
+  if {[[sta::find_clock $clock] time rise] != 0.0} { error "$clock does not rise at 0 ns" }
+  uplevel #0 "set_input_delay -clock $clock $side 0.0 $ports"
+  incr ideal
+}
+if {$ideal != [llength [regexp -all -inline -line {^\s*set_input_delay\s} $text]]} {
+  error "not every set_input_delay of $::env(VIEWS_SDC) is read here"
+}
+
+# {port clock edge transition side} ns, the worst margin from each input
+# transition to each capturing clock edge as write_timing_model takes it: data
+# delay less capture clock delay plus setup time (side max), or capture clock
+# delay less data delay plus hold time (side min).
+proc input_margins {} {
+  set found {}
+  foreach port [all_inputs] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+    set port_name [get_full_name $port]
+    foreach transition {rise fall} {
+      set ends [find_timing_paths -${transition}_from $port -path_delay min_max \
+                  -group_path_count 1000000 -endpoint_path_count 1]
+      if {[llength $ends] >= 1000000} { error "$port_name reaches more endpoints than are searched" }
+      foreach end $ends {
+        if {[$end is_output_delay] || [$end is_unconstrained]} continue
+        set edge [$end target_clk_edge]
+        if {$edge eq "NULL"} continue
+        set clock [get_name [$end target_clk]]
+        set clock_edge [expr {[$edge transition] eq "^" ? "rise" : "fall"}]
+        set side [$end min_max]
+        set data    [sta::time_sta_ui [$end data_arrival_time]]
+        set latency [sta::time_sta_ui [$end target_clk_delay]]
+        set check   [sta::time_sta_ui [$end margin]]
+        set margin [expr {$side eq "max" ? $data - $latency + $check : $latency - $data + $check}]
+        set key [list $port_name $clock $clock_edge $transition $side]
+        if {[dict exists $found $key]} {
+          set margin [expr {max($margin, [dict get $found $key])}]
+        }
+        dict set found $key $margin
+      }
+    }
+  }
+  return $found
+}
+
+# {clock from to side} ns, the network latency that report_clock_latency gives
+# for the earliest (min) and latest (max) register clock pin.
+proc clock_latencies {} {
+  set found {}
+  foreach clock [all_clocks] {
+    set clock_name [get_full_name $clock]
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -digits 5
+    set report [sta::redirect_string_end]
+    set from ""
+    foreach line [split $report \n] {
+      if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+      } elseif {[regexp {^(-?[0-9.]+)\s+network latency\s} $line -> value] && $from ne ""} {
+        dict set found [list $clock_name $from $to min] $value
+      } elseif {[regexp {^\s+(-?[0-9.]+)\s+network latency\s} $line -> value] && $from ne ""} {
+        dict set found [list $clock_name $from $to max] $value
+      }
+    }
+    foreach side {min max} {
+      if {![dict exists $found [list $clock_name rise rise $side]]} {
+        error "no $side network latency of $clock_name in report_clock_latency"
+      }
+    }
+  }
+  return $found
+}
+
+# With the input delays on clk and ring_clk, every path search warns that the
+# two clocks have no common period. Their crossings are under set_max_delay, so
+# the warning is held back while the margins are measured.
+suppress_message STA 1010
+set derated_margins [input_margins]
+set derated_latencies [clock_latencies]
+if {![dict size $derated_margins]} { error "no input reaches a register" }
+
+# write_timing_model leaves out the derates, so the raw arrivals, margins and
+# latencies that its tables hold are measured with them set to 1 and the SDC's
+# own set back after.
+set derate_lines [regexp -all -inline -line {^\s*set_timing_derate\s.*$} $text]
 if {![llength $derate_lines]} { error "no set_timing_derate in $::env(VIEWS_SDC)" }
 foreach side {-early -late} {
   foreach kind {-cell_delay -net_delay} {
@@ -337,9 +432,12 @@ foreach side {-early -late} {
   }
 }
 set raw [output_arrivals]
+set raw_margins [input_margins]
+set raw_latencies [clock_latencies]
 foreach line $derate_lines {
   uplevel #0 $line
 }
+unsuppress_message STA 1010
 
 # ------------------------------------------------------------------------------
 # Late and early models
@@ -349,6 +447,11 @@ foreach line $derate_lines {
 # stays the one that write_timing_model took from the output driver's own
 # table without derate: early and late differ in it only by the 5% derate on
 # the last stage's load term, about 2 ps at 10 fF on a sg13g2_buf_1.
+# Each setup and hold table is moved by the derated less the raw worst margin
+# of its input, transition and clock edge, and each clock tree table by the
+# derated less the raw network latency. Both models get the same check and
+# clock tree arcs. The raw figures must match the tables to 1 ps, which shows
+# that they were measured on the paths that write_timing_model took.
 set clock_of {}
 foreach clock [all_clocks] {
   foreach source_pin [$clock sources] {
@@ -356,69 +459,114 @@ foreach clock [all_clocks] {
   }
 }
 
+proc measured {derated raw key what} {
+  foreach values [list $derated $raw] which {derated raw} {
+    if {![dict exists $values $key]} { error "no $which $what for [join $key { }]" }
+  }
+  list [dict get $derated $key] [dict get $raw $key]
+}
+
 proc shifted {text side} {
   upvar #0 derated derated raw raw clock_of clock_of
+  upvar #0 derated_margins derated_margins raw_margins raw_margins
+  upvar #0 derated_latencies derated_latencies raw_latencies raw_latencies
   set lines {}
   set port ""
   set table ""
-  set done 0
+  set counts {output 0 check 0 tree 0}
+  set checked {}
   foreach line [split $text \n] {
     if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> port]} {
+      set table ""
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
       set related ""
       set type ""
+      set sense ""
       set table ""
     } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+    } elseif {[regexp {^\s*timing_sense\s*:\s*(\S+)\s*;} $line -> sense]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
       if {$type eq "combinational"} {
         error "$port has a combinational arc from $related, for which no early arrival is measured"
       }
     } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> transition]} {
-      # The clock tree arcs of the clock ports stay as written, raw.
-      if {$type in {rising_edge falling_edge}} {
+      if {$type in {rising_edge falling_edge min_clock_tree_path max_clock_tree_path}} {
         set table $transition
-      } elseif {![string match *clock_tree_path $type]} {
+      } else {
         error "$port: a delay table under $type"
       }
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> transition]} {
+      if {![regexp {^(setup|hold|recovery|removal)_(rising|falling)$} $type]} {
+        error "$port: a constraint table under $type"
+      }
+      set table $transition
     } elseif {[regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head numbers tail] && $table ne ""} {
-      if {![dict exists $clock_of $related]} { error "$port: $related is not a clock port" }
-      set clock [dict get $clock_of $related]
-      set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
-      set late_key [list $port $clock $edge $table max]
-      set key [list $port $clock $edge $table $side]
-      foreach arrivals [list $derated $raw] which {derated raw} {
-        if {![dict exists $arrivals $key] || ![dict exists $arrivals $late_key]} {
-          error "$port: no $which $side arrival of a $table transition from the $edge edge of $clock"
+      if {[string match *_clock_tree_path $type]} {
+        if {![dict exists $clock_of $port]} { error "$port has a clock tree arc but no clock" }
+        if {$sense ni {positive_unate negative_unate}} { error "$port: a clock tree arc that is $sense" }
+        set from [expr {$sense eq "positive_unate" ? $table : ($table eq "rise" ? "fall" : "rise")}]
+        set key [list [dict get $clock_of $port] $from $table [expr {$type eq "max_clock_tree_path" ? "max" : "min"}]]
+        lassign [measured $derated_latencies $raw_latencies $key "network latency"] derated_value raw_value
+        set kind tree
+      } elseif {![dict exists $clock_of $related]} {
+        error "$port: $related is not a clock port"
+      } elseif {$type in {rising_edge falling_edge}} {
+        set clock [dict get $clock_of $related]
+        set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+        set key [list $port $clock $edge $table $side]
+        set late_key [list $port $clock $edge $table max]
+        set derated_value [lindex [measured $derated $raw $key "$side arrival"] 0]
+        set raw_value [lindex [measured $derated $raw $late_key "late arrival"] 1]
+        set kind output
+      } else {
+        regexp {^(\w+)_(rising|falling)$} $type -> check edge
+        set edge [expr {$edge eq "rising" ? "rise" : "fall"}]
+        set key [list $port [dict get $clock_of $related] $edge $table [expr {$check in {setup recovery} ? "max" : "min"}]]
+        lassign [measured $derated_margins $raw_margins $key margin] derated_value raw_value
+        dict set checked $key 1
+        set kind check
+      }
+      if {$kind ne "output"} {
+        if {[llength [split $numbers ,]] != 1} { error "$port: a $type table with more than one value" }
+        if {abs($numbers - $raw_value) > 0.001} {
+          error "$port: $type $table is $numbers ns in the model and [format %.5f $raw_value] ns measured without derate"
         }
       }
-      set offset [expr {[dict get $derated $key] - [dict get $raw $late_key]}]
+      set offset [expr {$derated_value - $raw_value}]
       set values [lmap value [split $numbers ,] { format %.5f [expr {[string trim $value] + $offset}] }]
       set line "$head[join $values ,]$tail"
       set table ""
-      incr done
+      dict incr counts $kind
     } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
       set table ""
     }
     lappend lines $line
   }
-  return [list [join $lines \n] $done]
+  foreach key [dict keys $raw_margins] {
+    if {![dict exists $checked $key]} { error "no check table for the margin of [join $key { }]" }
+  }
+  return [list [join $lines \n] $counts]
 }
 
 set source [open $out/work/$name.lib]
 set text [read $source]
 close $source
 foreach side {max min} file [list $name ${name}_min] {
-  lassign [shifted $text $side] written count
-  if {!$count} { error "no clock-to-output table in $out/work/$name.lib" }
+  lassign [shifted $text $side] written counts
+  foreach kind {output check tree} {
+    if {![dict get $counts $kind]} { error "no $kind table moved in $out/work/$name.lib" }
+  }
   regsub {^library \(\S+\) \{} $written "library ($file) \{" written
   set note [expr {$side eq "max"
     ? "Late model of cce, $mode mode, $corner, for read_liberty -max. Clock-to-output tables hold\n   the late arrival with the derate of the constraints, at the port's own load."
     : "Early model of cce, $mode mode, $corner, for read_liberty -min. Clock-to-output tables hold\n   the early arrival with the derate of the constraints, at the port's own load."}]
-  append note "\n   Setup, hold and clock tree arcs are as write_timing_model writes them, without derate."
+  append note "\n   Setup and hold arcs hold the worst margin with the derate of the constraints, and the\n   max and min clock tree arcs the late and early derated network latency. Both models\n   carry the same setup, hold and clock tree arcs."
   set target [open $out/$file.lib w]
   puts $target "/* $note */"
   puts -nonewline $target $written
   close $target
-  puts "$file.lib: $count clock-to-output tables moved"
+  puts "$file.lib: [dict get $counts output] clock-to-output, [dict get $counts check] setup and hold,\
+        [dict get $counts tree] clock tree tables moved"
 }
 
 # ------------------------------------------------------------------------------
