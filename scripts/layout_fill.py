@@ -1,0 +1,209 @@
+# ==============================================================================
+# layout_fill.py : metal and active fill of the final layout
+# ==============================================================================
+
+import argparse
+import multiprocessing
+import sys
+import time
+
+import klayout.db as db
+
+# ------------------------------------------------------------------------------
+# Fill rules by layer
+# ------------------------------------------------------------------------------
+# Sizes in um. The free room of a layer is what lies a keep-out away from its
+# wires and pins. It is cut by a grid of gaps into pieces of at most the cell
+# size, and pieces narrower than the minimum width are dropped. The kit's own
+# limits are the floor: fill 1 to 5 um wide and 0.42 apart, 0.42 from Metal1
+# to Metal5, 3.0 from TopMetal1 and TopMetal2 (5 um wide at least), and Activ
+# fill 0.42 from Activ, 1.1 from GatPoly and Cont and 1.0 from NWell edges.
+# A wider keep-out on a metal costs density and saves coupling to its wires.
+LAYERS = {
+    "Activ":     {"layer": (1, 0),   "space": 0.42, "cell": (4.0, 4.0),  "gap": 0.6,  "width": 1.0},
+    "Metal1":    {"layer": (8, 0),   "space": 1.0,  "cell": (3.0, 3.0),  "gap": 1.0,  "width": 1.0, "macro": True},
+    "Metal2":    {"layer": (10, 0),  "space": 0.6,  "cell": (4.0, 4.0),  "gap": 0.6,  "width": 1.0, "macro": True},
+    "Metal3":    {"layer": (30, 0),  "space": 0.6,  "cell": (4.0, 4.0),  "gap": 0.6,  "width": 1.0, "macro": True},
+    "Metal4":    {"layer": (50, 0),  "space": 1.0,  "cell": (3.0, 3.0),  "gap": 1.0,  "width": 1.0, "macro": True},
+    "Metal5":    {"layer": (67, 0),  "space": 1.5,  "cell": (3.0, 3.0),  "gap": 1.0,  "width": 1.0, "macro": False},
+    "TopMetal1": {"layer": (126, 0), "space": 3.05, "cell": (10.0, 10.0), "gap": 3.05, "width": 5.0, "macro": False},
+    "TopMetal2": {"layer": (134, 0), "space": 3.05, "cell": (5.0, 10.0), "gap": 6.0,  "width": 5.0, "macro": False},
+}
+FILL_DATATYPE = 22
+PIN_DATATYPE  = 2
+NOFILL        = 23
+SLIT          = 24
+TRANS         = (26, 0)
+NO_METAL_FILL = (160, 0)
+NWELL         = (31, 0)
+NBURIED       = (32, 0)
+PWELL_BLOCK   = (46, 21)
+GATPOLY       = (5, 0)
+CONTACT       = (6, 0)
+MACRO_PREFIX  = "RM_IHPSG13_"
+
+# Fill stays this far inside the die, so that the chip's own wires along the
+# block's edge keep their spacing without knowing the fill.
+EDGE = 1.0
+
+
+def microns(value, layout):
+    return int(round(value / layout.dbu))
+
+
+# Shapes inside the macros are left out. Their arrays flatten to millions of
+# shapes, and the macro outlines keep fill away from them as a whole.
+def flat(layout, top, spec):
+    index = layout.find_layer(*spec)
+    if index is None:
+        return db.Region()
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_cells(MACRO_PREFIX + "*")
+    region = db.Region(shapes)
+    region.merge()
+    return region
+
+
+def grown(region, distance, layout):
+    step = microns(distance, layout)
+    return region.sized(step, step, 2)
+
+
+def band(region, distance, layout):
+    return grown(region, distance, layout) - grown(region, -distance, layout)
+
+
+def macro_layer_empty(layout, layer):
+    index = layout.find_layer(layer, 0)
+    if index is None:
+        return True
+    for cell in layout.each_cell():
+        if cell.name.startswith(MACRO_PREFIX) and not db.Region(cell.begin_shapes_rec(index)).is_empty():
+            return False
+    return True
+
+
+def macro_outlines(layout, top):
+    outlines = db.Region()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith(MACRO_PREFIX):
+            outlines.insert(instance.bbox())
+    outlines.merge()
+    return outlines
+
+
+# ------------------------------------------------------------------------------
+# Keep-out by layer
+# ------------------------------------------------------------------------------
+def metal_keepout(name, rule, layout, top, macros):
+    layer, _ = rule["layer"]
+    keepout = grown(flat(layout, top, (layer, 0)) + flat(layout, top, (layer, PIN_DATATYPE)), rule["space"], layout)
+    keepout += flat(layout, top, (layer, NOFILL)) + flat(layout, top, (layer, SLIT)) + flat(layout, top, NO_METAL_FILL)
+    keepout += grown(flat(layout, top, TRANS), 4.9 if name.startswith("Top") else 1.0, layout)
+    if rule["macro"]:
+        keepout += grown(macros, rule["space"], layout)
+    elif not macro_layer_empty(layout, layer):
+        raise SystemExit(f"layout_fill: the macros draw {name}, which is filled over them")
+    return keepout
+
+
+def activ_keepout(rule, layout, top, macros):
+    keepout = grown(flat(layout, top, (1, 0)), rule["space"], layout)
+    keepout += grown(flat(layout, top, GATPOLY) + flat(layout, top, CONTACT), 1.1, layout)
+    keepout += band(flat(layout, top, NWELL), 1.0, layout) + band(flat(layout, top, NBURIED), 1.0, layout)
+    keepout += band(flat(layout, top, PWELL_BLOCK), 1.5, layout)
+    keepout += grown(flat(layout, top, TRANS), 1.0, layout) + flat(layout, top, (1, NOFILL))
+    keepout += grown(macros, 1.1, layout)
+    return keepout
+
+
+# ------------------------------------------------------------------------------
+# Fill of one layer
+# ------------------------------------------------------------------------------
+# One unit less than half the width keeps pieces of exactly the minimum width.
+def opened(region, width, layout):
+    half = microns(width / 2, layout) - 1
+    return region.sized(-half, -half, 2).sized(half, half, 2)
+
+
+def grid_gaps(frame, cell, gap, layout):
+    width = microns(gap, layout)
+    gaps = db.Region()
+    for x in range(frame.left + microns(cell[0], layout), frame.right, microns(cell[0] + gap, layout)):
+        gaps.insert(db.Box(x, frame.bottom, x + width, frame.top))
+    for y in range(frame.bottom + microns(cell[1], layout), frame.top, microns(cell[1] + gap, layout)):
+        gaps.insert(db.Box(frame.left, y, frame.right, y + width))
+    return gaps
+
+
+def fill_layer(job):
+    name, gds = job
+    started = time.time()
+    rule = LAYERS[name]
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    die = db.Region(top.bbox()).sized(-microns(EDGE, layout))
+    macros = macro_outlines(layout, top)
+
+    if name == "Activ":
+        keepout = activ_keepout(rule, layout, top, macros)
+    else:
+        keepout = metal_keepout(name, rule, layout, top, macros)
+    room = opened(die - keepout, rule["width"], layout)
+
+    pieces = opened(room - grid_gaps(die.bbox(), rule["cell"], rule["gap"], layout), rule["width"], layout)
+    boxes = pieces.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids)
+    boxes = [(box.left, box.bottom, box.right, box.top) for box in (shape.bbox() for shape in boxes.each())]
+    return name, sorted(boxes), time.time() - started
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--fills", required=True, help="metal fill list for the database")
+    parser.add_argument("--layers", nargs="+", default=list(LAYERS))
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+
+    unknown = [name for name in arguments.layers if name not in LAYERS]
+    if unknown:
+        sys.exit(f"layout_fill: unknown layers {unknown}")
+
+    with multiprocessing.Pool(arguments.threads) as pool:
+        results = pool.map(fill_layer, [(name, arguments.gds) for name in arguments.layers])
+
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        sys.exit(f"layout_fill: {len(tops)} top cells in {arguments.gds}")
+    top = tops[0]
+    area = top.bbox().area() * layout.dbu ** 2
+
+    with open(arguments.fills, "w") as listing:
+        listing.write(f"# dbu {layout.dbu}\n")
+        for name, boxes, seconds in results:
+            layer, _ = LAYERS[name]["layer"]
+            shapes = top.shapes(layout.layer(layer, FILL_DATATYPE))
+            for box in boxes:
+                shapes.insert(db.Box(*box))
+            covered = sum((right - left) * (upper - lower) for left, lower, right, upper in boxes) * layout.dbu ** 2
+            print(f"{name:<10} {len(boxes):>9} boxes {100 * covered / area:6.2f} % of the die {seconds:7.1f} s")
+            if name == "Activ":
+                continue
+            for box in boxes:
+                listing.write(f"{name} {box[0]} {box[1]} {box[2]} {box[3]}\n")
+
+    # Without dates, the same inputs give the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
+
+
+if __name__ == "__main__":
+    main()
