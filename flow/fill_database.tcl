@@ -32,7 +32,7 @@ if {abs($dbu * [$block getDbUnitsPerMicron] - 1.0) > 1e-9} {
 
 set count 0
 while {[gets $listing line] >= 0} {
-  if {[llength $line] != 5 || ![string is integer -strict [lindex $line 1]]} {
+  if {[llength $line] != 5 || [lsearch -not -regexp [lrange $line 1 end] {^-?[0-9]+$}] >= 0} {
     error "fill_database: cannot read '$line'"
   }
   lassign $line name x1 y1 x2 y2

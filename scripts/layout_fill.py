@@ -177,6 +177,10 @@ def main():
     with multiprocessing.Pool(arguments.threads) as pool:
         results = pool.map(fill_layer, [(name, arguments.gds) for name in arguments.layers])
 
+    empty = [name for name, boxes, _ in results if not boxes]
+    if empty:
+        sys.exit(f"layout_fill: no fill on {empty}")
+
     layout = db.Layout()
     layout.read(arguments.gds)
     tops = layout.top_cells()
