@@ -41,10 +41,18 @@ PWELL_BLOCK   = (46, 21)
 GATPOLY       = (5, 0)
 CONTACT       = (6, 0)
 MACRO_PREFIX  = "RM_IHPSG13_"
+CELL_PREFIX   = "sg13g2_"
 
 # Fill stays this far inside the die, so that the chip's own wires along the
 # block's edge keep their spacing without knowing the fill.
 EDGE = 1.0
+
+# Port wires run alone in the margin between core and die edge, where fill on
+# both sides and on the layers above and below adds the most to a net. There
+# fill keeps this distance from the wires of its own layer and of the metal
+# layers next to it.
+MARGIN_SPACE = 3.0
+METALS       = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
 def microns(value, layout):
@@ -95,9 +103,26 @@ def macro_outlines(layout, top):
 # ------------------------------------------------------------------------------
 # Keep-out by layer
 # ------------------------------------------------------------------------------
+# The rows and macros, as placed. Vias are cells too in the GDS and are left out.
+def core_outline(top):
+    core = db.Box()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith((CELL_PREFIX, MACRO_PREFIX)):
+            core += instance.bbox()
+    return db.Region(core)
+
+
 def metal_keepout(name, rule, layout, top, macros):
     layer, _ = rule["layer"]
-    keepout = grown(flat(layout, top, (layer, 0)) + flat(layout, top, (layer, PIN_DATATYPE)), rule["space"], layout)
+    wires = flat(layout, top, (layer, 0)) + flat(layout, top, (layer, PIN_DATATYPE))
+    keepout = grown(wires, rule["space"], layout)
+    if MARGIN_SPACE > rule["space"]:
+        near = wires.dup()
+        at = METALS.index(name)
+        for neighbour in METALS[max(at - 1, 0):at + 2]:
+            if neighbour != name:
+                near += flat(layout, top, (LAYERS[neighbour]["layer"][0], 0))
+        keepout += grown(near - core_outline(top), MARGIN_SPACE, layout)
     keepout += flat(layout, top, (layer, NOFILL)) + flat(layout, top, (layer, SLIT)) + flat(layout, top, NO_METAL_FILL)
     keepout += grown(flat(layout, top, TRANS), 4.9 if name.startswith("Top") else 1.0, layout)
     if rule["macro"]:
