@@ -29,6 +29,8 @@ LAYERS = {
     "TopMetal1": {"layer": (126, 0), "space": 3.05, "cell": (10.0, 10.0), "gap": 3.05, "width": 5.0, "macro": False},
     "TopMetal2": {"layer": (134, 0), "space": 3.05, "cell": (5.0, 10.0), "gap": 6.0,  "width": 5.0, "macro": False},
 }
+
+# Datatypes and marker layers
 FILL_DATATYPE = 22
 PIN_DATATYPE  = 2
 NOFILL        = 23
