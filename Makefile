@@ -130,8 +130,8 @@ define draw
 	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) $(3)
 endef
 
-picture: eco2
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $(ECO2_RESULTS)/6_final.gds --out $(REPORTS)/layout.png
+picture: fill
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(FILL_RESULTS)/6_final.gds --out $(REPORTS)/layout.png
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -286,19 +286,87 @@ eco2: eco
 	  echo $$hash > $(STAMPS)/eco2; \
 	fi
 
+# A third round repairs against the parasitics of the filled layout. The fill
+# of the second round's layout is extracted as grounded wires, which bounds
+# floating fill from above: on run 017's layout it took setup at the slow
+# corner from +0.120 to +0.009 ns and one drive 1 net from 291 to 309 fF
+# against 300 fF. The round repairs those nets, so that the fill of the final
+# layout costs no limit.
+ECO3_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cce/eco3
+FILL_THREADS ?= 4
+ECO3_RUN      = ECO_THREADS=$(ECO_THREADS) $(ORFS) FLOW_VARIANT=eco3 $(ECO2_SIZING) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ECO3_SPEF     = $(ECO3_RESULTS)/6_fill_grounded.spef
+ECO3_INPUTS   = $(STAMPS)/eco2 flow/eco.tcl flow/report_helpers.tcl flow/rebuffer_chains.tcl \
+                scripts/layout_fill.py scripts/fill_parasitics.tcl \
+                constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
+
+.PHONY: eco3 fill
+
+eco3: eco2
+	@mkdir -p $(STAMPS) $(ECO3_RESULTS)
+	@hash=$$( (cat $(ECO3_INPUTS); echo '$(ECO2_SIZING)') | sha256sum | cut -c1-64) || exit 1; \
+	if [ -f $(ECO3_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco3 2>/dev/null)" ]; then \
+	  echo "eco3: up to date"; \
+	else \
+	  rm -f $(STAMPS)/eco3 $(ECO3_RESULTS)/6_* && \
+	  $(PYTHON_EXE) scripts/layout_fill.py --gds $(ECO2_RESULTS)/6_final.gds --threads $(FILL_THREADS) \
+	    --out $(ECO3_RESULTS)/6_fill_estimate.gds --fills $(ECO3_RESULTS)/6_fill_estimate.txt \
+	    > $(LOGS)/6_eco3_fill_estimate.log 2>&1 && \
+	  FILL_SOURCE=$(ECO2_RESULTS)/6_final.odb FILL_LIST=$(ECO3_RESULTS)/6_fill_estimate.txt FILL_SPEF=$(ECO3_SPEF) \
+	    openroad -no_splash -threads $(ECO_THREADS) -exit scripts/fill_parasitics.tcl \
+	    > $(LOGS)/6_eco3_fill_parasitics.log 2>&1 && \
+	  ECO_MODE=func ECO_SOURCE=$(ECO2_RESULTS)/6_final.odb ECO_SPEF=$(ECO3_SPEF) \
+	    $(ECO3_RUN) RUN_LOG_NAME_STEM=6_eco_func && \
+	  ECO_MODE=shift ECO_SOURCE=$(ECO3_RESULTS)/6_eco_func.odb ECO_SPEF=$(ECO3_SPEF) \
+	    $(ECO3_RUN) RUN_LOG_NAME_STEM=6_eco_shift && \
+	  ECO_MODE=mbist ECO_SOURCE=$(ECO3_RESULTS)/6_eco_shift.odb ECO_SPEF=$(ECO3_SPEF) \
+	    $(ECO3_RUN) RUN_LOG_NAME_STEM=6_eco_mbist && \
+	  ECO_MODE=func ECO_ROUTE=1 ECO_SOURCE=$(ECO3_RESULTS)/6_eco_mbist.odb ECO_SPEF=$(ECO3_SPEF) \
+	    $(ECO3_RUN) RUN_LOG_NAME_STEM=6_eco_route && \
+	  cp $(ECO3_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco3 do-6_report do-gds && \
+	  echo $$hash > $(STAMPS)/eco3; \
+	fi
+
+# Metal and active fill of the final layout. The metal fill goes into the
+# database as well as the GDS, so that sign-off traces it for shorts; Activ
+# has no database layer and lies in the GDS only. The kit's extractor reads
+# no fill of the database, so the sign-off run's parasitics leave it out and
+# the own check fill-timing times the layout with it.
+FILL_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cce/fill
+FILL_INPUTS   = $(STAMPS)/eco3 scripts/layout_fill.py flow/fill_database.tcl
+
+fill: eco3
+	@mkdir -p $(STAMPS) $(FILL_RESULTS)
+	@hash=$$(cat $(FILL_INPUTS) | sha256sum | cut -c1-64) || exit 1; \
+	if [ -f $(FILL_RESULTS)/6_final.def ] && [ "$$hash" = "$$(cat $(STAMPS)/fill 2>/dev/null)" ]; then \
+	  echo "fill: up to date"; \
+	else \
+	  rm -f $(STAMPS)/fill $(FILL_RESULTS)/6_* && \
+	  $(PYTHON_EXE) scripts/layout_fill.py --gds $(ECO3_RESULTS)/6_final.gds --threads $(FILL_THREADS) \
+	    --out $(FILL_RESULTS)/6_final.gds --fills $(FILL_RESULTS)/6_fill.txt \
+	    > $(LOGS)/6_fill.log 2>&1 && \
+	  FILL_SOURCE=$(ECO3_RESULTS)/6_final.odb FILL_LIST=$(FILL_RESULTS)/6_fill.txt \
+	  FILL_RESULT=$(FILL_RESULTS)/6_final.odb FILL_DEF=$(FILL_RESULTS)/6_final.def \
+	    openroad -no_splash -threads 1 -exit flow/fill_database.tcl >> $(LOGS)/6_fill.log 2>&1 && \
+	  cp $(ECO3_RESULTS)/6_final.sdc $(ECO3_RESULTS)/6_final.v $(FILL_RESULTS)/ && \
+	  touch $(FILL_RESULTS)/6_final.gds && \
+	  echo $$hash > $(STAMPS)/fill; \
+	fi
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # The sign-off run first, then the project's own checks on the same layout.
 # Each own check that fails must stand in signoff/pending under own:NAME, as
 # the sign-off run's misses stand there under their own keys.
-FINAL_DATABASE := $(ECO2_RESULTS)/6_final.odb
+FINAL_DATABASE := $(FILL_RESULTS)/6_final.odb
 SIGNOFF_RUN    := $(SIGNOFF_OUT)/cce
 OWN_CHECKS     := scan-flush xcheck check-tm2 taps check-macro-drivers clock-report ir-em
 
 .PHONY: signoff signoff-run own-checks clock-report ir-em
 
-signoff: eco2
+signoff: fill
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -330,7 +398,7 @@ own-checks:
 # Rail IR drop and electromigration at 1.25 times the power of the sign-off
 # run, from its current and voltage files and the routed DEF.
 IR_EM_RUN ?= $(SIGNOFF_RUN)
-IR_EM_DEF ?= $(ECO2_RESULTS)/6_final.def
+IR_EM_DEF ?= $(FILL_RESULTS)/6_final.def
 
 .PHONY: test-ir-em views
 
@@ -364,7 +432,7 @@ VIEWS_DATABASE ?= $(FINAL_DATABASE)
 VIEWS_DIR      ?= build/views
 VIEWS_RUN      ?= $(SIGNOFF_RUN)
 
-views: eco2
+views: fill
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_RUN=$(VIEWS_RUN) FLOW_HOME=$(FLOW_HOME) scripts/views.sh $(VIEWS_DATABASE)
 
 # Clock trees of the final layout, one session a corner, on the sign-off

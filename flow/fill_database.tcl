@@ -55,3 +55,6 @@ foreach name [lsort [array names counts]] {
 }
 
 write_db $::env(FILL_RESULT)
+if {[info exists ::env(FILL_DEF)] && $::env(FILL_DEF) ne ""} {
+  write_def $::env(FILL_DEF)
+}

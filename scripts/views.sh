@@ -22,7 +22,7 @@ if [ "${1:-}" = "--placement-estimate" ]; then
   shift
 fi
 [ "$#" -le 1 ] || fail "usage: scripts/views.sh [--placement-estimate] [DATABASE]"
-database="${1:-build/flow/results/ihp-sg13g2/cce/eco2/6_final.odb}"
+database="${1:-build/flow/results/ihp-sg13g2/cce/fill/6_final.odb}"
 out="${VIEWS_DIR:-build/views}"
 run="${VIEWS_RUN:-build/signoff/cce}"
 source_tree="${VIEWS_SOURCE:-.}"

@@ -13,11 +13,12 @@ synth = "$base/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
-# The final layout is the second round of the post-route ECO. A run on a copy
-# of the results names its folders with -D base=FOLDER -D results=FOLDER.
+# The final layout is the third round of the post-route ECO with its metal and
+# active fill. A run on a copy of the results names its folders with
+# -D base=FOLDER -D results=FOLDER.
 [vars]
 base    = "build/flow/results/ihp-sg13g2/cce/base"
-results = "build/flow/results/ihp-sg13g2/cce/eco2"
+results = "build/flow/results/ihp-sg13g2/cce/fill"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -153,6 +154,8 @@ reason = "Lockup latches where a scan chain passes from ring clock to core clock
 # ------------------------------------------------------------------------------
 # The kit's extra rules run on one core each and took over an hour on this
 # die. They are left out as at a release, and were run on the first routed
-# layout of the block (run 007).
+# layout of the block (run 007). The block carries its own fill, so the
+# density rules run.
 [decks]
 extra_rules = false
+density     = true

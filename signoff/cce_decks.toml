@@ -18,7 +18,7 @@ gds   = "$results/6_final.gds"
 
 [vars]
 base    = "build/flow/results/ihp-sg13g2/cce/base"
-results = "build/flow/results/ihp-sg13g2/cce/eco2"
+results = "build/flow/results/ihp-sg13g2/cce/fill"
 
 [[mode]]
 name = "func"
@@ -34,8 +34,6 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The block has filler cells but no metal fill, which the chip adds, so the
-# density rules are expected to report low density.
 [decks]
 extra_rules = true
 density     = true
