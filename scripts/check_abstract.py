@@ -327,6 +327,75 @@ def add_def_net(nets, words, path):
 
 
 # ------------------------------------------------------------------------------
+# Metal fill of the routed DEF
+# ------------------------------------------------------------------------------
+# Rectangles by layer, or None for a DEF without a FILLS section. The section
+# is read line by line, as a filled layout holds about half a million fills.
+def read_def_fills(path, scale):
+    need_file(path, "DEF")
+    fills, words, announced, statements, start = None, [], None, 0, 0
+    with open(path) as stream:
+        for line_number, line in enumerate(stream, 1):
+            if fills is None:
+                if line.startswith("FILLS"):
+                    fields = line.split()
+                    if len(fields) != 3 or fields[0] != "FILLS" or fields[2] != ";":
+                        raise CheckError(f"{path}:{line_number}: '{line.strip()[:80]}' is not understood")
+                    announced = int(number(fields[1], path))
+                    fills = {}
+                continue
+            if line.startswith("END FILLS"):
+                if words:
+                    raise CheckError(f"{path}:{start}: fill '{' '.join(words[:8])}' has no closing semicolon")
+                if statements != announced:
+                    raise CheckError(f"{path}: {statements} fill statements read, the FILLS section announces "
+                                     f"{announced}")
+                return fills
+            for word in TOKEN.findall(line):
+                if word != ";":
+                    if not words:
+                        start = line_number
+                    words.append(word)
+                    continue
+                add_def_fill(fills, words, scale, f"{path}:{start}")
+                statements += 1
+                words = []
+    if fills is not None:
+        raise CheckError(f"{path}: the FILLS section has no END FILLS")
+    return None
+
+
+# A polygon is held to its bounding box, which is stricter than the polygon.
+def add_def_fill(fills, words, scale, where):
+    if len(words) < 3 or words[0] != "-" or words[1].upper() != "LAYER":
+        raise CheckError(f"{where}: fill statement '{' '.join(words[:8])}' is not understood")
+    layer, index = words[2], 3
+    while index < len(words) and words[index] == "+":
+        option = words[index + 1].upper() if index + 1 < len(words) else ""
+        if option == "MASK" and index + 2 < len(words):
+            index += 3
+        elif option == "OPC":
+            index += 2
+        else:
+            raise CheckError(f"{where}: fill option '{' '.join(words[index:index + 3])}' is not understood")
+    shapes = []
+    while index < len(words):
+        kind = words[index].upper()
+        index += 1
+        points = []
+        while index + 3 < len(words) and words[index] == "(" and words[index + 3] == ")":
+            points.append((number(words[index + 1], where) / scale, number(words[index + 2], where) / scale))
+            index += 4
+        if not (kind == "RECT" and len(points) == 2 or kind == "POLYGON" and len(points) >= 3):
+            raise CheckError(f"{where}: fill '{' '.join(words[:12])}' is not understood")
+        xs, ys = [x for x, _ in points], [y for _, y in points]
+        shapes.append((min(xs), min(ys), max(xs), max(ys)))
+    if not shapes:
+        raise CheckError(f"{where}: fill on {layer} has no shape")
+    fills.setdefault(layer, []).extend(shapes)
+
+
+# ------------------------------------------------------------------------------
 # Netlist ports
 # ------------------------------------------------------------------------------
 def netlist_ports(path):
@@ -516,9 +585,32 @@ def check(options, lines):
                               f"around it, first gap {text(left[0])}")
     free = width * height - covered_area(obstruction, die)
     lines.append(f"{'Obstruction ' + STRAP_LAYER:<22} {len(obstruction)} rectangles over {len(grid)} grid shapes, "
-                 f"{free / (width * height):.0%} of the die free")
+                 f"{free / (width * height):.1%} of the die free")
     if open_shapes > 5:
         errors.append(f"and {open_shapes - 5} more {STRAP_LAYER} grid shapes without their clearance")
+
+    # Metal fill
+    # Every fill shape must lie under the obstruction of its layer. On
+    # TopMetal2 that also keeps the tap pins clear of fill, as the obstruction
+    # leaves them open.
+    fills = read_def_fills(options.def_file, scale)
+    if fills is None:
+        lines.append(f"{'Fill':<22} none, the DEF has no FILLS section")
+        return errors
+    if not fills:
+        lines.append(f"{'Fill':<22} none, the FILLS section is empty")
+    order = FULL_LAYERS + [STRAP_LAYER]
+    for layer in sorted(fills, key=lambda name: (order.index(name) if name in order else len(order), name)):
+        rects = fills[layer]
+        covers = layers.get(layer, [])
+        outside = [rect for rect in rects if uncovered(rect, covers)]
+        for rect in outside[:5]:
+            errors.append(f"{layer} fill {text(rect)} is not inside the obstruction, "
+                          f"first gap {text(uncovered(rect, covers)[0])}")
+        if len(outside) > 5:
+            errors.append(f"and {len(outside) - 5} more {layer} fill shapes outside the obstruction")
+        lines.append(f"{'Fill ' + layer:<22} {len(rects)} rectangles, "
+                     + (f"{len(outside)} outside the obstruction" if outside else "all inside the obstruction"))
     return errors
 
 

@@ -56,13 +56,29 @@ if {$part eq "abstract"} {
 
   write_abstract_lef -bloat_occupied_layers $out/work/cce_full.lef
 
+  # Metal fill
+  # write_abstract_lef leaves dbFill out of the abstract. Fill on Metal1 to
+  # TopMetal1 needs nothing more, as those layers are obstructed over the
+  # whole die.
+  set layer [$tech findLayer TopMetal2]
+  set fill_counts {}
+  foreach fill [$block getFills] {
+    dict incr fill_counts [[$fill getTechLayer] getName]
+  }
+  set filled [dict exists $fill_counts [$layer getName]]
+  if {[dict size $fill_counts]} {
+    puts "Fill shapes: [join [lmap {name count} $fill_counts {list $name $count}] {, }]"
+  } else {
+    puts "Fill shapes: none"
+  }
+
   # TopMetal2 obstruction
   # Metal1 to Metal5 carry signal routing over the whole core and TopMetal1
-  # lies 0.83 um above Metal5, so those layers stay covered. TopMetal2 holds
-  # only the grid, so it is obstructed over the block's own shapes, grown by
-  # the 5 um of the kit's TM2.bR rule, which the technology LEF does not
-  # carry. The ten tap pins are cut out again so that the chip reaches them.
-  set layer [$tech findLayer TopMetal2]
+  # lies 0.83 um above Metal5, so those layers stay covered. Without fill,
+  # TopMetal2 holds only the grid and is obstructed over the block's own
+  # shapes, grown by the 5 um of the kit's TM2.bR rule, which the technology
+  # LEF does not carry. The ten tap pins are cut out again so that the chip
+  # reaches them.
   set clearance [expr {round(5.0 * $dbu)}]
 
   set pins {}
@@ -130,33 +146,39 @@ if {$part eq "abstract"} {
   }
   if {![llength $shapes]} { error "no TopMetal2 shape in $database" }
 
-  set grown {}
-  foreach shape $shapes {
-    set on_pin 0
-    foreach pin $pins {
-      if {[inside $shape $pin]} { set on_pin 1; break }
+  # TopMetal2 fill closes the channels between the straps, and the chip's own
+  # TopMetal2 would short to it, so the whole die is obstructed instead.
+  if {$filled} {
+    set kept [list $die_rect]
+  } else {
+    set grown {}
+    foreach shape $shapes {
+      set on_pin 0
+      foreach pin $pins {
+        if {[inside $shape $pin]} { set on_pin 1; break }
+      }
+      if {$on_pin} continue
+      lassign $shape x0 y0 x1 y1
+      lassign $die_rect dx0 dy0 dx1 dy1
+      lappend grown [list [expr {max($x0 - $clearance, $dx0)}] [expr {max($y0 - $clearance, $dy0)}] \
+                          [expr {min($x1 + $clearance, $dx1)}] [expr {min($y1 + $clearance, $dy1)}]]
     }
-    if {$on_pin} continue
-    lassign $shape x0 y0 x1 y1
-    lassign $die_rect dx0 dy0 dx1 dy1
-    lappend grown [list [expr {max($x0 - $clearance, $dx0)}] [expr {max($y0 - $clearance, $dy0)}] \
-                        [expr {min($x1 + $clearance, $dx1)}] [expr {min($y1 + $clearance, $dy1)}]]
-  }
 
-  # Via enclosures lie on their straps, so most grown rectangles lie inside
-  # another one and are dropped.
-  set grown [lsort -unique $grown]
-  set kept {}
-  foreach rect [lsort -command {apply {{a b} {
-      set area_a [expr {([lindex $a 2] - [lindex $a 0]) * double([lindex $a 3] - [lindex $a 1])}]
-      set area_b [expr {([lindex $b 2] - [lindex $b 0]) * double([lindex $b 3] - [lindex $b 1])}]
-      expr {$area_a < $area_b ? 1 : $area_a > $area_b ? -1 : 0}
-    }}} $grown] {
-    set covered 0
-    foreach other $kept {
-      if {[inside $rect $other]} { set covered 1; break }
+    # Via enclosures lie on their straps, so most grown rectangles lie inside
+    # another one and are dropped.
+    set grown [lsort -unique $grown]
+    set kept {}
+    foreach rect [lsort -command {apply {{a b} {
+        set area_a [expr {([lindex $a 2] - [lindex $a 0]) * double([lindex $a 3] - [lindex $a 1])}]
+        set area_b [expr {([lindex $b 2] - [lindex $b 0]) * double([lindex $b 3] - [lindex $b 1])}]
+        expr {$area_a < $area_b ? 1 : $area_a > $area_b ? -1 : 0}
+      }}} $grown] {
+      set covered 0
+      foreach other $kept {
+        if {[inside $rect $other]} { set covered 1; break }
+      }
+      if {!$covered} { lappend kept $rect }
     }
-    if {!$covered} { lappend kept $rect }
   }
 
   set obstruction {}
@@ -169,7 +191,11 @@ if {$part eq "abstract"} {
     }
     lappend obstruction {*}$parts
   }
-  puts "TopMetal2 obstruction: [llength $shapes] shapes, [llength $kept] grown rectangles, [llength $obstruction] after the [llength $pins] pins"
+  if {$filled} {
+    puts "TopMetal2 obstruction: whole die for [dict get $fill_counts [$layer getName]] fill shapes, [llength $obstruction] rectangles after the [llength $pins] pins"
+  } else {
+    puts "TopMetal2 obstruction: [llength $shapes] shapes, [llength $kept] grown rectangles, [llength $obstruction] after the [llength $pins] pins"
+  }
 
   # Replace the full TopMetal2 rectangle of the stock abstract
   # The antenna areas of the pins are added by lef_antenna.py, which writes
