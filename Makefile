@@ -286,47 +286,60 @@ eco2: eco
 	  echo $$hash > $(STAMPS)/eco2; \
 	fi
 
-# A third round repairs against the parasitics of the filled layout. The fill
-# of the second round's layout is extracted as grounded wires, which bounds
-# floating fill from above: on run 017's layout it took setup at the slow
-# corner from +0.120 to +0.009 ns and one drive 1 net from 291 to 309 fF
-# against 300 fF. The round repairs those nets, so that the fill of the final
-# layout costs no limit.
-ECO3_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cce/eco3
+# Two more rounds repair against the parasitics of the filled layout. The
+# fill of the layout before each round is extracted as grounded wires, which
+# bounds floating fill from above: on run 017's layout it took setup at the
+# slow corner from +0.120 to +0.009 ns and one drive 1 net from 291 to
+# 309 fF against 300 fF. As with the first two rounds, the nets that a round
+# reroutes come out longer than their estimate (the third round's estimate of
+# +0.101 ns came out at -0.103 ns with the fill), so a fourth round repairs
+# on the third one's routed layout and its fill.
 FILL_THREADS ?= 4
-ECO3_RUN      = ECO_THREADS=$(ECO_THREADS) $(ORFS) FLOW_VARIANT=eco3 $(ECO2_SIZING) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-ECO3_SPEF     = $(ECO3_RESULTS)/6_fill_grounded.spef
-ECO3_INPUTS   = $(STAMPS)/eco2 flow/eco.tcl flow/report_helpers.tcl flow/rebuffer_chains.tcl \
-                scripts/layout_fill.py scripts/fill_parasitics.tcl \
-                constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
+FILL_ROUND_INPUTS = flow/eco.tcl flow/report_helpers.tcl flow/rebuffer_chains.tcl \
+                    scripts/layout_fill.py scripts/fill_parasitics.tcl \
+                    constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
-.PHONY: eco3 fill
+# Arguments: variant, results of the layout before it, stage before it.
+define fill_round
+	@mkdir -p $(STAMPS) $(WORK_HOME)/results/ihp-sg13g2/cce/$(1)
+	@results=$(WORK_HOME)/results/ihp-sg13g2/cce/$(1); \
+	run="ECO_THREADS=$(ECO_THREADS) $(ORFS) FLOW_VARIANT=$(1) $(ECO2_SIZING) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl"; \
+	spef=$$results/6_fill_grounded.spef; \
+	hash=$$( (cat $(STAMPS)/$(3) $(FILL_ROUND_INPUTS); echo '$(ECO2_SIZING)') | sha256sum | cut -c1-64) || exit 1; \
+	if [ -f $$results/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(STAMPS)/$(1) $$results/6_* && \
+	  $(PYTHON_EXE) scripts/layout_fill.py --gds $(2)/6_final.gds --threads $(FILL_THREADS) \
+	    --out $$results/6_fill_estimate.gds --fills $$results/6_fill_estimate.txt \
+	    > $(LOGS)/6_$(1)_fill_estimate.log 2>&1 && \
+	  FILL_SOURCE=$(2)/6_final.odb FILL_LIST=$$results/6_fill_estimate.txt FILL_SPEF=$$spef \
+	    openroad -no_splash -threads $(ECO_THREADS) -exit scripts/fill_parasitics.tcl \
+	    > $(LOGS)/6_$(1)_fill_parasitics.log 2>&1 && \
+	  ECO_MODE=func ECO_SOURCE=$(2)/6_final.odb ECO_SPEF=$$spef \
+	    eval $$run RUN_LOG_NAME_STEM=6_eco_func && \
+	  ECO_MODE=shift ECO_SOURCE=$$results/6_eco_func.odb ECO_SPEF=$$spef \
+	    eval $$run RUN_LOG_NAME_STEM=6_eco_shift && \
+	  ECO_MODE=mbist ECO_SOURCE=$$results/6_eco_shift.odb ECO_SPEF=$$spef \
+	    eval $$run RUN_LOG_NAME_STEM=6_eco_mbist && \
+	  ECO_MODE=func ECO_ROUTE=1 ECO_SOURCE=$$results/6_eco_mbist.odb ECO_SPEF=$$spef \
+	    eval $$run RUN_LOG_NAME_STEM=6_eco_route && \
+	  cp $$results/6_1_fill.sdc $$results/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds && \
+	  echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+ECO3_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cce/eco3
+ECO4_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cce/eco4
+
+.PHONY: eco3 eco4 fill
 
 eco3: eco2
-	@mkdir -p $(STAMPS) $(ECO3_RESULTS)
-	@hash=$$( (cat $(ECO3_INPUTS); echo '$(ECO2_SIZING)') | sha256sum | cut -c1-64) || exit 1; \
-	if [ -f $(ECO3_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco3 2>/dev/null)" ]; then \
-	  echo "eco3: up to date"; \
-	else \
-	  rm -f $(STAMPS)/eco3 $(ECO3_RESULTS)/6_* && \
-	  $(PYTHON_EXE) scripts/layout_fill.py --gds $(ECO2_RESULTS)/6_final.gds --threads $(FILL_THREADS) \
-	    --out $(ECO3_RESULTS)/6_fill_estimate.gds --fills $(ECO3_RESULTS)/6_fill_estimate.txt \
-	    > $(LOGS)/6_eco3_fill_estimate.log 2>&1 && \
-	  FILL_SOURCE=$(ECO2_RESULTS)/6_final.odb FILL_LIST=$(ECO3_RESULTS)/6_fill_estimate.txt FILL_SPEF=$(ECO3_SPEF) \
-	    openroad -no_splash -threads $(ECO_THREADS) -exit scripts/fill_parasitics.tcl \
-	    > $(LOGS)/6_eco3_fill_parasitics.log 2>&1 && \
-	  ECO_MODE=func ECO_SOURCE=$(ECO2_RESULTS)/6_final.odb ECO_SPEF=$(ECO3_SPEF) \
-	    $(ECO3_RUN) RUN_LOG_NAME_STEM=6_eco_func && \
-	  ECO_MODE=shift ECO_SOURCE=$(ECO3_RESULTS)/6_eco_func.odb ECO_SPEF=$(ECO3_SPEF) \
-	    $(ECO3_RUN) RUN_LOG_NAME_STEM=6_eco_shift && \
-	  ECO_MODE=mbist ECO_SOURCE=$(ECO3_RESULTS)/6_eco_shift.odb ECO_SPEF=$(ECO3_SPEF) \
-	    $(ECO3_RUN) RUN_LOG_NAME_STEM=6_eco_mbist && \
-	  ECO_MODE=func ECO_ROUTE=1 ECO_SOURCE=$(ECO3_RESULTS)/6_eco_mbist.odb ECO_SPEF=$(ECO3_SPEF) \
-	    $(ECO3_RUN) RUN_LOG_NAME_STEM=6_eco_route && \
-	  cp $(ECO3_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_final.sdc && \
-	  $(ORFS) FLOW_VARIANT=eco3 do-6_report do-gds && \
-	  echo $$hash > $(STAMPS)/eco3; \
-	fi
+	$(call fill_round,eco3,$(ECO2_RESULTS),eco2)
+
+eco4: eco3
+	$(call fill_round,eco4,$(ECO3_RESULTS),eco3)
 
 # Metal and active fill of the final layout. The metal fill goes into the
 # database as well as the GDS, so that sign-off traces it for shorts; Activ
@@ -334,22 +347,22 @@ eco3: eco2
 # no fill of the database, so the sign-off run's parasitics leave it out and
 # the own check fill-timing times the layout with it.
 FILL_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cce/fill
-FILL_INPUTS   = $(STAMPS)/eco3 scripts/layout_fill.py flow/fill_database.tcl
+FILL_INPUTS   = $(STAMPS)/eco4 scripts/layout_fill.py flow/fill_database.tcl
 
-fill: eco3
+fill: eco4
 	@mkdir -p $(STAMPS) $(FILL_RESULTS)
 	@hash=$$(cat $(FILL_INPUTS) | sha256sum | cut -c1-64) || exit 1; \
 	if [ -f $(FILL_RESULTS)/6_final.def ] && [ "$$hash" = "$$(cat $(STAMPS)/fill 2>/dev/null)" ]; then \
 	  echo "fill: up to date"; \
 	else \
 	  rm -f $(STAMPS)/fill $(FILL_RESULTS)/6_* && \
-	  $(PYTHON_EXE) scripts/layout_fill.py --gds $(ECO3_RESULTS)/6_final.gds --threads $(FILL_THREADS) \
+	  $(PYTHON_EXE) scripts/layout_fill.py --gds $(ECO4_RESULTS)/6_final.gds --threads $(FILL_THREADS) \
 	    --out $(FILL_RESULTS)/6_final.gds --fills $(FILL_RESULTS)/6_fill.txt \
 	    > $(LOGS)/6_fill.log 2>&1 && \
-	  FILL_SOURCE=$(ECO3_RESULTS)/6_final.odb FILL_LIST=$(FILL_RESULTS)/6_fill.txt \
+	  FILL_SOURCE=$(ECO4_RESULTS)/6_final.odb FILL_LIST=$(FILL_RESULTS)/6_fill.txt \
 	  FILL_RESULT=$(FILL_RESULTS)/6_final.odb FILL_DEF=$(FILL_RESULTS)/6_final.def \
 	    openroad -no_splash -threads 1 -exit flow/fill_database.tcl >> $(LOGS)/6_fill.log 2>&1 && \
-	  cp $(ECO3_RESULTS)/6_final.sdc $(ECO3_RESULTS)/6_final.v $(FILL_RESULTS)/ && \
+	  cp $(ECO4_RESULTS)/6_final.sdc $(ECO4_RESULTS)/6_final.v $(FILL_RESULTS)/ && \
 	  touch $(FILL_RESULTS)/6_final.gds && \
 	  echo $$hash > $(STAMPS)/fill; \
 	fi
