@@ -375,7 +375,7 @@ fill: eco4
 # the sign-off run's misses stand there under their own keys.
 FINAL_DATABASE := $(FILL_RESULTS)/6_final.odb
 SIGNOFF_RUN    := $(SIGNOFF_OUT)/cce
-OWN_CHECKS     := scan-flush xcheck check-tm2 taps check-macro-drivers clock-report ir-em
+OWN_CHECKS     := scan-flush xcheck check-tm2 taps check-macro-drivers clock-report ir-em fill-timing
 
 .PHONY: signoff signoff-run own-checks clock-report ir-em
 
@@ -424,6 +424,17 @@ ir-em:
 
 test-ir-em:
 	tests/cases/ir_em/run_tests.sh
+
+# Timing of the final layout with its fill grounded, in an extraction of its
+# own, since the sign-off run's extraction reads no fill.
+FILL_TIMING_DIR ?= $(CHECKS_DIR)/fill_timing
+
+.PHONY: fill-timing
+
+fill-timing:
+	@mkdir -p $(CHECKS_DIR)
+	FLOW_HOME=$(FLOW_HOME) FILL_TIMING_DIR=$(FILL_TIMING_DIR) FILL_TIMING_RUN=$(SIGNOFF_RUN) \
+	  scripts/fill_timing.sh $(FINAL_DATABASE) $(FILL_RESULTS)/6_fill.txt
 
 # Cells by the step that added them, at each stage of the last flow run. It
 # reads the databases only and starts no stage.
