@@ -299,13 +299,14 @@ FILL_ROUND_INPUTS = flow/eco.tcl flow/report_helpers.tcl flow/rebuffer_chains.tc
                     scripts/layout_fill.py scripts/fill_parasitics.tcl \
                     constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
-# Arguments: variant, results of the layout before it, stage before it.
+# Arguments: variant, results of the layout before it, stage before it, ECO
+# script (default flow/eco.tcl, which is among the inputs).
 define fill_round
 	@mkdir -p $(STAMPS) $(WORK_HOME)/results/ihp-sg13g2/cce/$(1)
 	@results=$(WORK_HOME)/results/ihp-sg13g2/cce/$(1); \
-	run="ECO_THREADS=$(ECO_THREADS) $(ORFS) FLOW_VARIANT=$(1) $(ECO2_SIZING) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl"; \
+	run="ECO_THREADS=$(ECO_THREADS) $(ORFS) FLOW_VARIANT=$(1) $(ECO2_SIZING) run RUN_SCRIPT=$(CURDIR)/$(or $(4),flow/eco.tcl)"; \
 	spef=$$results/6_fill_grounded.spef; \
-	hash=$$( (cat $(STAMPS)/$(3) $(FILL_ROUND_INPUTS); echo '$(ECO2_SIZING)') | sha256sum | cut -c1-64) || exit 1; \
+	hash=$$( (cat $(STAMPS)/$(3) $(FILL_ROUND_INPUTS) $(4); echo '$(ECO2_SIZING)') | sha256sum | cut -c1-64) || exit 1; \
 	if [ -f $$results/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): up to date"; \
 	else \
@@ -332,8 +333,9 @@ endef
 
 ECO3_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cce/eco3
 ECO4_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cce/eco4
+ECO5_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cce/eco5
 
-.PHONY: eco3 eco4 fill
+.PHONY: eco3 eco4 eco5 fill
 
 eco3: eco2
 	$(call fill_round,eco3,$(ECO2_RESULTS),eco2)
@@ -341,28 +343,35 @@ eco3: eco2
 eco4: eco3
 	$(call fill_round,eco4,$(ECO3_RESULTS),eco3)
 
+# OpenSTA's violator listing left one drive 1 buffer of the fourth round at
+# 300.89 fF against 300 fF with the fill grounded, so the ECO's drive 8
+# buffer beside each overloaded driver never saw it. The fifth round lists
+# every pin over its limit itself.
+eco5: eco4
+	$(call fill_round,eco5,$(ECO4_RESULTS),eco4,flow/eco_limits.tcl)
+
 # Metal and active fill of the final layout. The metal fill goes into the
 # database as well as the GDS, so that sign-off traces it for shorts; Activ
 # has no database layer and lies in the GDS only. The kit's extractor reads
 # no fill of the database, so the sign-off run's parasitics leave it out and
 # the own check fill-timing times the layout with it.
 FILL_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cce/fill
-FILL_INPUTS   = $(STAMPS)/eco4 scripts/layout_fill.py flow/fill_database.tcl
+FILL_INPUTS   = $(STAMPS)/eco5 scripts/layout_fill.py flow/fill_database.tcl
 
-fill: eco4
+fill: eco5
 	@mkdir -p $(STAMPS) $(FILL_RESULTS)
 	@hash=$$(cat $(FILL_INPUTS) | sha256sum | cut -c1-64) || exit 1; \
 	if [ -f $(FILL_RESULTS)/6_final.def ] && [ "$$hash" = "$$(cat $(STAMPS)/fill 2>/dev/null)" ]; then \
 	  echo "fill: up to date"; \
 	else \
 	  rm -f $(STAMPS)/fill $(FILL_RESULTS)/6_* && \
-	  $(PYTHON_EXE) scripts/layout_fill.py --gds $(ECO4_RESULTS)/6_final.gds --threads $(FILL_THREADS) \
+	  $(PYTHON_EXE) scripts/layout_fill.py --gds $(ECO5_RESULTS)/6_final.gds --threads $(FILL_THREADS) \
 	    --out $(FILL_RESULTS)/6_final.gds --fills $(FILL_RESULTS)/6_fill.txt \
 	    > $(LOGS)/6_fill.log 2>&1 && \
-	  FILL_SOURCE=$(ECO4_RESULTS)/6_final.odb FILL_LIST=$(FILL_RESULTS)/6_fill.txt \
+	  FILL_SOURCE=$(ECO5_RESULTS)/6_final.odb FILL_LIST=$(FILL_RESULTS)/6_fill.txt \
 	  FILL_RESULT=$(FILL_RESULTS)/6_final.odb FILL_DEF=$(FILL_RESULTS)/6_final.def \
 	    openroad -no_splash -threads 1 -exit flow/fill_database.tcl >> $(LOGS)/6_fill.log 2>&1 && \
-	  cp $(ECO4_RESULTS)/6_final.sdc $(ECO4_RESULTS)/6_final.v $(FILL_RESULTS)/ && \
+	  cp $(ECO5_RESULTS)/6_final.sdc $(ECO5_RESULTS)/6_final.v $(FILL_RESULTS)/ && \
 	  touch $(FILL_RESULTS)/6_final.gds && \
 	  echo $$hash > $(STAMPS)/fill; \
 	fi

@@ -158,7 +158,9 @@ foreach {check heading} {max_slew "max slew" max_capacitance "max capacitance" m
   # the least slack of those counts is then the worst.
   set recounted ""
   set count 0
-  foreach row [limit_lines [captured "report_check_types -$check -violators -digits 4"] $heading] {
+  # The -violators listing left out place15501/X at 300.89 fF against 300 fF,
+  # which the plain report named as the worst pin, so every pin is listed.
+  foreach row [limit_lines [captured "report_check_types -$check -max_count 1000000 -digits 4"] $heading] {
     lassign $row pin limit value slack verdict
     if {$verdict ne "VIOLATED"} continue
     if {$check eq "max_fanout"} {
@@ -174,6 +176,9 @@ foreach {check heading} {max_slew "max slew" max_capacitance "max capacitance" m
     lappend violators [format "%-16s %-44s %10.4f %10.4f %10.4f" $check $pin $limit $value $slack]
   }
   if {$recounted ne ""} { set worst_slack $recounted }
+  if {$worst_slack < 0 && $count == 0} {
+    error "fill_timing: $worst_pin is the worst $heading pin at $worst_slack but no violator was listed"
+  }
   emit [format "%-12s %12.4f %10d %s" [string range $check 4 end] $worst_slack $count $worst_pin]
 }
 
