@@ -321,3 +321,97 @@ before it (release 1.0).
        ``TRK_G``.
      - Unchanged by the final order, which keeps them there.
      - Integration notes.
+
+3. Findings on the hand-off views of release 1.1
+================================================
+
+The hand-off of release 1.1 was read as a chip integration team would take
+it: the README, the integration notes, the specification on clocks and
+budgets, the run records, the three sign-off SDCs and the views scripts.
+Rows V1 to V6 are its findings. Row V7 was found while V1 was fixed, when a
+model written with the derates of the constraints came out byte for byte the
+same as one written with every derate at 1.0. Run 018 is the release build
+(release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 35 30 23
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - Each model held one clock-to-output delay, the late one, so the chip
+       could not check hold on any path that leaves the block.
+     - An early model for each mode and corner (``cce_MODE_CORNER_min.lib``,
+       read with ``read_liberty -min``) whose clock-to-output tables hold the
+       early arrival with the early derate. The budget check judges output
+       hold against the 0 ns minimum outside delay.
+     - ``budgets.rpt`` of the views of run 018. A top-level STA on the models
+       of run 017's layout against flat timing on ``pix_out_data[1]`` (func,
+       slow): within 2.3 ps, early and late.
+   * - V2
+     - medium
+     - Models for ``func`` only, so ``shift`` and ``mbist`` needed flat timing
+       at the top.
+     - A late and an early model for every mode at every corner, each from
+       its own mode's constraints in a session that loads one corner. The
+       budget check reads each mode's budgets from its SDC.
+     - ``budgets.rpt`` of run 018 (every mode and corner, scan ports at 10 ns
+       in ``shift``).
+   * - V3
+     - medium
+     - No ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` in the abstract, so the
+       chip was asked for a diode beside every input and every gate the block
+       drives.
+     - Both areas on every signal pin, summed over the instance pins of the
+       pin's net from the kit's cell abstracts (``scripts/lef_antenna.py``).
+     - ``abstract.rpt`` of run 018, which recomputes both areas from the DEF
+       and the kit's LEFs.
+   * - V4
+     - medium
+     - The delivered SDCs sourced the sign-off tool's helper to find the
+       reference pin, and the notes gave one corner's pin.
+     - One SDC for each mode and corner with its reference pins written out
+       and clocks propagated. The project's own SDCs stay as they are.
+     - ``constraints.rpt`` of run 018: each views SDC read in a fresh
+       session with only the views and the kit's Liberty, no unknown command,
+       no empty match, no unconstrained endpoint, and setup and hold equal to
+       the sign-off run's within 5 ps.
+   * - V5
+     - high
+     - No metal or active fill, so the kit's density rules failed on every
+       layer, and no measure of what fill would cost the +0.120 ns of setup.
+     - Fill to the kit's fill rules on every layer (``make fill``), timed with
+       every piece grounded, an upper bound. On run 017's layout that cost
+       0.111 ns of setup at slow and broke one 300 fF limit, so a third ECO
+       round repairs against the grounded fill before the fill is placed.
+     - Run 018: density rules in the sign-off run, ``make fill-timing`` in
+       every mode and corner, and the run's record with the cost before and
+       after the third round.
+   * - V6
+     - low
+     - The release manifest said "with local changes", since
+       ``signoff run --record`` had rewritten the recorded figures before the
+       views were written.
+     - ``make views`` refuses a checkout with local changes to tracked files
+       unless ``VIEWS_TRIAL=1`` is set, and a trial manifest says so in its
+       first line. The release commits the record before the views.
+     - Manifest of run 018 naming one commit. A checkout with
+       ``runs/signoff.csv`` changed: the views refused, naming the file.
+   * - V7
+     - high
+     - ``write_timing_model`` sets the constraints' derates aside and counts
+       the constraints' output load twice, so the models of release 1.1 were
+       up to 0.24 ns optimistic on input setup and hold and 0.16 ns on the
+       late clock-to-output, with no derate on either side.
+     - Each session removes the output load, measures every arc with the
+       derates and with them at 1, and moves each table by the difference.
+       It stops when a raw margin differs from the written table by over
+       1 ps.
+     - A top-level STA on the models of run 017's layout against flat timing
+       (func, slow): within 0.1 ps on ``pix_in_data[20]`` and
+       ``ring_in_data[7]`` setup and hold. ``budgets.rpt`` of run 018.

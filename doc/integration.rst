@@ -22,8 +22,8 @@ Clocks              ``clk`` 7.27 ns, ``ring_clk`` 20 ns
 Supply              1.2 V, one domain (``VDD``, ``VSS``)
 =================== =======================================
 
-Figures come from run 017, the release build: its sign-off run at commit
-108601c and the views written from its final database.
+Figures come from run 018, the build of release 1.2: its sign-off run at
+commit ab271f0 and the views written from its final database.
 
 2. Pins
 =======
@@ -35,7 +35,7 @@ at the same heights, so the chip-level bus runs straight through the block
 between the DRAM controller on the east and the scaler on the west. The table
 below gives each group with its clock and its budget outside the block
 (section 3.2). Positions are pin centres in um from the lower left corner of
-the die, run 017 (the same as in run 014).
+the die, run 018 (the same since run 014).
 
 =========================================== ===== ===== ================= ========= ==========
 Ports                                       Pins  Edge  Position          Clock     Budget
@@ -70,29 +70,30 @@ synchronized. In ``shift`` mode both clocks run at 40 ns on one waveform.
 
 The insertion delay from the clock port to the registers is given below, from
 the clock report of the final layout with the sign-off run's parasitics, as
-the rising-edge arrival midway between early and late, without a driver at
-the port. The SRAM clock pins are fed 0.63 to 0.75 ns ahead of the registers
-at the slow corner and are not in the table.
+the rising-edge arrival midway between early and late, with the drive 8
+buffer of the constraints at the port (run 018). The SRAM clock pins are fed
+0.63 to 0.76 ns ahead of the registers at the slow corner and are not in the
+table.
 
 ======== ====== ========= ========= =========
 Clock    Corner Min (ns)  Mean (ns) Max (ns)
 ======== ====== ========= ========= =========
-clk      slow   3.354     3.646     3.880
+clk      slow   3.355     3.647     3.880
 clk      typ    2.174     2.333     2.546
 clk      fast   1.519     1.614     1.810
-ring_clk slow   3.912     3.945     4.005
-ring_clk typ    2.436     2.458     2.502
-ring_clk fast   1.631     1.648     1.681
+ring_clk slow   3.904     3.938     3.997
+ring_clk typ    2.431     2.454     2.498
+ring_clk fast   1.628     1.646     1.679
 ======== ====== ========= ========= =========
 
 Port budgets count from the mean register arrival that the timing models
-carry, with the late derate: 3.470, 2.243 and 1.568 ns for ``clk`` and
-3.913, 2.441 and 1.638 ns for ``ring_clk`` at the slow, typical and fast
-corners (run 017). Eight ``clk`` branches are early on purpose
+carry, without a driver at the port and with the derates: 3.471, 2.244 and
+1.569 ns for ``clk`` and 3.905, 2.436 and 1.636 ns for ``ring_clk`` at the
+slow, typical and fast corners (run 018, the same in every mode). Eight ``clk`` branches are early on purpose
 (Inchworm-CCE specification, section 10), so the ``clk`` arrivals spread by
-0.525 ns at the slow corner. The top-level clock tree must deliver its own registers
-that talk to the block at that arrival, within the port skew that the
-budgets leave.
+0.526 ns at the slow corner. The top-level clock tree must deliver its own
+registers that talk to the block at that arrival, within the port skew that
+the budgets leave.
 
 3.2 Port budgets
 ----------------
@@ -100,44 +101,52 @@ budgets leave.
 A budget is the time that the chip may spend outside the block, counted from
 the mean register arrival of the port's clock (Inchworm-CCE specification,
 section 13). The minimum outside delay is 0 ns on every port. With period
-*P*, setup uncertainty *U* (0.22 ns on ``clk``, 0.6 ns on ``ring_clk``), hold
-uncertainty 0.05 ns and mean arrival *L*, the timing models meet the budget
-*B* when:
+*P*, setup uncertainty *U*, hold uncertainty 0.05 ns and mean arrival *L*,
+the timing models meet the budget *B* when:
 
 - input setup + *L* + *B* + *U* <= *P*,
 - input hold + 0.05 ns <= *L*,
-- clock-to-output delay + *B* + *U* <= *P* + *L*, read at the 10 fF load of
-  the constraints.
+- late clock-to-output delay + *B* + *U* <= *P* + *L*,
+- early clock-to-output delay >= *L* + 0.05 ns,
 
-The models carry 5% late and early derating on cells and nets, as sign-off
-does. The check of section 7.2 gives the margins below, in ns, for the worst
-port of each group (run 017).
+with the output delays read at the pin's own capacitance plus the 10 fF load
+of the constraints. The check reads *P*, *U*, *B*, the loads and the case
+analysis of each mode from that mode's constraints. ``func`` and ``mbist``
+share their budgets, and ``shift`` gives the scan ports 10 ns at a 40 ns
+period. The margins below, in ns, are those of the worst port of each group
+in ``func`` (run 018). The hold columns give the room left for the chip's own
+hold, on inputs the allowed hold less the model's, on outputs the early
+clock-to-output less the bound.
 
-========= ===== ====== ======= ======= ====== ====== ====== ======
-Group     Ports Budget Margin  Margin  Margin Hold   Hold   Hold
-                       slow    typ     fast   slow   typ    fast
-========= ===== ====== ======= ======= ====== ====== ====== ======
-pixel in  39    2.9    2.706   3.283   3.608  0.902  0.536  0.328
-pixel out 33    3.3    2.980   3.271   3.443  \      \      \
-bus in    144   3.6    1.521   2.278   2.724  1.129  0.647  0.363
-bus out   144   3.6    2.322   2.783   3.026  \      \      \
-ring in   17    9.0    9.188   9.653   9.914  0.835  0.502  0.323
-ring out  17    9.0    9.757   10.003  10.144 \      \      \
-BIST out  2     3.6    2.594   2.949   3.128  \      \      \
-========= ===== ====== ======= ======= ====== ====== ====== ======
+========= ===== ====== ====== ====== ====== ====== ====== ======
+Group     Ports Budget Setup  Setup  Setup  Hold   Hold   Hold
+                       slow   typ    fast   slow   typ    fast
+========= ===== ====== ====== ====== ====== ====== ====== ======
+pixel in  39    2.9    2.499  3.150  3.515  0.694  0.403  0.234
+pixel out 33    3.3    2.778  3.145  3.359  0.303  0.137  0.067
+bus in    144   3.6    1.280  2.127  2.621  0.920  0.516  0.273
+bus out   144   3.6    1.568  2.315  2.734  0.547  0.286  0.167
+ring in   17    9.0    8.950  9.506  9.816  0.606  0.358  0.227
+ring out  17    9.0    9.374  9.776  10.002 0.317  0.169  0.083
+scan in   8     3.6    14.045 14.713 15.081 0.744  0.420  0.242
+scan out  8     3.6    1.933  2.529  2.856  0.336  0.184  0.113
+BIST out  2     3.6    2.386  2.820  3.041  0.519  0.266  0.149
+========= ===== ====== ====== ====== ====== ====== ====== ======
 
-The hold columns are the room left for the chip's own hold, the allowed hold
-less the model's. Output hold is not in the models, because they hold one
-clock-to-output delay, the late one.
+Release 1.1 gave larger input margins (2.706 ns for ``pix_in_*`` at slow),
+because its models carried no derate. The least output hold margin is
+0.067 ns (``pix_out_*`` at the fast corner), so a chip register that
+captures those outputs may be clocked at most 0.067 ns after the mean
+arrival, its own hold time included.
 
 3.3 Test and reset ports
 ------------------------
 
 ``test_mode``, ``scan_en`` and ``mbist_en`` are static within a mode and held
-by case analysis, so the functional models carry no arc for them, nor for
-``scan_in`` and ``scan_out``. In every mode the scan inputs count from
-``ring_clk`` and the scan outputs from ``clk``, with 3.6 ns outside in
-``func`` and ``mbist`` and 10 ns in ``shift``. ``rst_n`` and ``ring_rst_n``
+by case analysis, so no model carries an arc for them. In every mode the scan
+inputs count from ``ring_clk`` and the scan outputs from ``clk``, with 3.6 ns
+outside in ``func`` and ``mbist`` and 10 ns in ``shift``, and each mode's
+models carry their arcs. ``rst_n`` and ``ring_rst_n``
 land only on the first stage of their synchronizers, under a bound of one core
 period, and the models show that path as a setup arc.
 
@@ -172,7 +181,7 @@ the north edge at 1/6, 1/2 and 5/6 of the width and two on the south edge at
 1/4 and 3/4. Each tap sits on the 3 um TopMetal1 strap of its net nearest
 that fraction, runs from the die edge to the core ring, and is the block's only
 ``VDD`` or ``VSS`` pin. The taps are listed below with the current that each
-carries at 1.25 times the peak-power workload (run 017). Centres are in um
+carries at 1.25 times the peak-power workload (run 018). Centres are in um
 from the lower left corner of the die, and the width is measured along the
 edge.
 
@@ -183,12 +192,12 @@ VDD    north  399.500     1,428.670   8.000  TopMetal2 25.71
 VDD    north  1,151.500   1,428.670   8.000  TopMetal2 25.71
 VDD    north  1,903.500   1,428.670   8.000  TopMetal2 23.76
 VDD    south  587.500     15.290      8.000  TopMetal2 34.03
-VDD    south  1,715.500   15.290      8.000  TopMetal2 31.71
+VDD    south  1,715.500   15.290      8.000  TopMetal2 31.72
 VSS    north  352.500     1,432.670   8.000  TopMetal2 25.59
 VSS    north  1,104.500   1,432.670   8.000  TopMetal2 26.65
 VSS    north  1,856.500   1,432.670   8.000  TopMetal2 23.77
 VSS    south  540.500     11.290      8.000  TopMetal2 33.48
-VSS    south  1,668.500   11.290      8.000  TopMetal2 31.44
+VSS    south  1,668.500   11.290      8.000  TopMetal2 31.45
 ====== ====== =========== =========== ====== ========= ============
 
 The VDD and VSS taps of one position stand a quarter of the strap pitch to
@@ -202,7 +211,7 @@ straps of the two nets alternate. The five taps of each rail carry about
 The power report scales the sign-off run's static currents by 1.25 and judges
 every grid segment and via against 70% of the technology LEF's
 ``DCCURRENTDENSITY`` at 125 C, and the static drop of each rail against 2%.
-The drop at 1.25 times the run's power is given below (run 017).
+The drop at 1.25 times the run's power is given below (run 018).
 
 ====== ============ ======== =========== ======
 Rail   Drop (mV)    Drop     Limit       Result
@@ -215,12 +224,12 @@ The 2% is the block's own share. The chip's trunks and bumps add their drop
 on top, so the top level must hold its share within the chip budget.
 
 The worst element of each layer is given below as its current over the
-allowed current, so that 1.000 stands at 70% of the LEF limit (run 017).
+allowed current, so that 1.000 stands at 70% of the LEF limit (run 018).
 
 ========== ======== ========
 Layer      VDD      VSS
 ========== ======== ========
-Metal1     0.516    0.610
+Metal1     0.517    0.610
 Via1       0.068    0.055
 Metal2     0.006    0.006
 Via2       0.068    0.055
@@ -247,39 +256,40 @@ taps from 1.21 (run 009) to 0.47. The report is delivered with the block.
 ===========
 
 The LEF abstract holds the outline, every signal pin on its layer and edge as
-placed, the ten taps as the ``VDD`` and ``VSS`` pins, and obstructions by
-layer. Metal1 to Metal5 and TopMetal1 are obstructed over the whole block.
-TopMetal2 is obstructed over the block's straps, core ring and tap bridges,
-each grown by 5 um, with the tap pins left open.
+placed, with its antenna areas, the ten taps as the ``VDD`` and ``VSS`` pins,
+and obstructions by layer. Every layer from Metal1 to TopMetal2 is obstructed
+over the whole block, and only the ten tap pins are left open on TopMetal2.
 
-The chip may route over the block on TopMetal2 only, in the channels between
-the block's horizontal straps (about 22.8 um wide at a strap pitch of
-37.8 um). Such wires run east to west and enter and leave at the block's
-edges, since no via may land on TopMetal1 over the block. The reasons are
-these:
+No chip wire may pass over the block. Metal2 to Metal5 carry the block's
+signal routing over the whole core, Metal1 the rails, and every layer from
+Metal1 to TopMetal2 carries the block's own fill (section 9), which fills the
+channels between the straps. Release 1.1 left those TopMetal2 channels to the
+chip. OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` gives one
+rectangle a layer over the whole block, and the views cut the tap pins out of
+the TopMetal2 rectangle. An unfilled database still gets the TopMetal2
+obstruction of release 1.1 (the block's straps, ring and tap bridges, grown
+by the 5 um of the kit's TM2.bR rule, which the technology LEF does not
+carry).
 
-- Metal2 to Metal5 carry the block's signal routing over the whole core,
-  Metal5 also the straps over the macros, and Metal1 the rails, so no chip
-  wire can pass on them.
-- TopMetal1 holds only the vertical straps, but lies 0.83 um above Metal5,
-  where the lattice fan-out and the bus run. A chip wire there would couple
-  into nets that were signed off without it.
-- TopMetal2 lies 5.83 um above Metal5. Its coupling to the block's nets is
-  small but not zero, and the views do not contain it. Clock nets and nets
-  that switch every cycle should stay off the block, or the chip should be
-  timed flat with the block's SPEF.
-- The technology LEF carries only the 2 um minimum spacing of TopMetal2,
-  not the kit's TM2.bR rule (5 um beside lines wider than 5 um over more than
-  50 um). The 5 um growth keeps a chip wire of any width clear of the block's
-  straps, which are 5 um wide and run the whole width.
+Each signal pin carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` (oxide
+model ``OXIDE1``, on the pin's layer), summed over the instance pins of the
+pin's net inside the block from the kit's cell and SRAM abstracts, 0 where
+there is none. The figures below come from the abstract of run 018.
 
-OpenROAD's ``write_abstract_lef`` offers either one rectangle a layer over the
-whole block (``-bloat_occupied_layers``) or every shape grown by a number of
-pitches (``-bloat_factor``). The first closes TopMetal2 and covers the tap
-pins. The second, with one factor for every layer, leaves gaps between the
-block's own wires on Metal1 to Metal5 and also covers the taps. The views
-therefore take the first and replace its TopMetal2 rectangle by the grown
-strap shapes.
+=========================== ================================================
+Item                        Value
+=========================== ================================================
+Inputs with a diode         102 of 215 (``sg13g2_antennanp`` on the net)
+Input gate area             0.1092 to 3.6270 um2, the largest on ``clk``
+Output diffusion area       0.7068 um2 (``scan_out[0]``) to 2.8272 um2 (``scan_out[6]``)
+Gate area on outputs        0 on all 204, each output net holds only its driver
+=========================== ================================================
+
+The chip's antenna check can judge every net that crosses the block's edge
+with these areas. The kit lists some SRAM pins with a gate area per layer,
+and the largest one is taken, as OpenROAD's checker reads them. The abstract
+carries no partial metal areas of the block's own wiring, so the chip's check
+counts only its own wire against the block's gate and diffusion areas.
 
 7. Views
 ========
@@ -289,68 +299,116 @@ strap shapes.
 
 ``make views`` writes the hand-off views from the final database, using the
 parasitics and constraints of the sign-off run that judged that database. It
-fails when the run's record names another database, GDS or constraint file.
-The files are listed below.
+fails when the run's record names another database, GDS or constraint file,
+and when the checkout has local changes to tracked files, so that the
+manifest names one commit. ``VIEWS_TRIAL=1`` writes views from a changed
+checkout, and their manifest then says in its first line that they are a
+trial and not for hand-off. The files are listed below, with MODE one of
+``func``, ``shift`` and ``mbist`` and CORNER one of ``slow``, ``typ`` and
+``fast``.
 
-==================== ==============================================================
-File                 Contents
-==================== ==============================================================
-cce.gds              layout, with the kit's SRAM and cell layouts merged
-cce.lef              abstract (section 6)
-cce.v                netlist without physical-only cells (fill, tap, end cap)
-cce_physical.v       netlist with every cell and the supply connections
-cce_slow.lib         timing model at slow_1p08V_125C
-cce_typ.lib          timing model at typ_1p20V_25C
-cce_fast.lib         timing model at fast_1p32V_m40C
-cce_slow.spef        parasitics at the slow corner
-cce_typ.spef         parasitics at the typical corner
-cce_fast.spef        parasitics at the fast corner
-cce_func.sdc         functional constraints as signed off
-cce_shift.sdc        scan shift constraints as signed off
-cce_mbist.sdc        memory BIST constraints as signed off
-cce_clocks.txt       mean register arrival of each clock at each corner
-cce_power.rpt        IR drop, electromigration and taps (section 5)
-abstract.rpt         check of the abstract (section 8)
-budgets.rpt          check of the port budgets (section 8)
-views.txt            size and SHA-256 of each file, the database and the commits
-==================== ==============================================================
+======================= ===========================================================
+File                    Contents
+======================= ===========================================================
+cce.gds                 layout with its metal and active fill, the kit's SRAM and
+                        cell layouts merged
+cce.lef                 abstract with antenna areas (section 6)
+cce.v                   netlist without physical-only cells (fill, tap, end cap)
+cce_physical.v          netlist with every cell and the supply connections
+cce_MODE_CORNER.lib     late timing model, for ``read_liberty -max``
+cce_MODE_CORNER_min.lib early timing model, for ``read_liberty -min``
+cce_MODE_CORNER.sdc     constraints of the mode with the reference pins of the
+                        corner written out
+cce_CORNER.spef         parasitics of the corner, as signed off
+cce_clocks.txt          mean register arrival of each clock, mode and corner
+cce_power.rpt           IR drop, electromigration and taps (section 5)
+constraints.rpt         check of the delivered constraints (section 8)
+abstract.rpt            check of the abstract (section 8)
+budgets.rpt             check of the port budgets (section 8)
+views.txt               size and SHA-256 of each file, the database and the commits
+======================= ===========================================================
 
 The manifest names the commit of the checkout that built the database, the
 commit of the scripts that wrote the views, and the sign-off run with its
-verdict. A commit with local changes is marked as such.
+verdict.
 
-7.2 Timing models and parasitics
---------------------------------
+7.2 Timing models
+-----------------
 
-Each Liberty model is written in an OpenROAD session of its own, with only
-that corner's cell and SRAM libraries and the sign-off run's SPEF of that
-corner loaded. With several corners in one session the fast model takes the
-slow clock-to-output delays and hides hold misses at the top. The models are
-written from the functional constraints without ``set_driving_cell``, so that
-the port driver is not counted into every arc, and they model ``func`` mode
-only.
+Each model is written in an OpenROAD session of its own, with that corner's
+cell and SRAM libraries, the sign-off run's SPEF of that corner and the
+mode's constraints without ``set_driving_cell`` loaded, so that the port
+driver is not counted into every arc. With several corners in one session the
+fast model takes the slow clock-to-output delays and hides hold misses at the
+top. OpenROAD's ``write_timing_model`` sets the constraints' derates aside
+while it builds a model, and it counts the constraints' output load twice.
+Each session therefore removes the output load before the model is written,
+measures every arc again with the derates and with them set to 1, and moves
+each table by the difference. The session stops when a raw margin differs
+from the written table by more than 1 ps.
+
+The late and the early model of a mode and corner share their setup, hold and
+clock tree arcs, which carry the 5% early and late derates. Their
+clock-to-output tables hold the late and the early arrival with the derate at
+the port's own load, and keep the load slope of the output driver's table.
+A top-level STA reads the pair as the minimum and maximum library of one
+corner (``read_liberty -corner X -min`` and ``-max``). The arcs already carry
+the block's derate, so the top must not derate the ``cce`` instance again
+(``set_timing_derate`` of 1.0 on it). On run 017's layout, the setup and hold
+slack that a top-level STA read from the func models at the slow corner
+agreed with flat timing of the netlist and SPEF within 0.1 ps on
+``pix_in_data[20]`` and ``ring_in_data[7]``, and the clock-to-output of
+``pix_out_data[1]`` within 2.3 ps, early and late. The models of release 1.1
+carried no derate and were up to 0.24 ns optimistic.
+
+The setup arcs of ``rst_n`` and ``ring_rst_n`` keep the form that
+``write_timing_model`` gives a port under ``set_max_delay
+-ignore_clock_latency``, which counts the capture clock latency. The block
+has no combinational path from an input to an output in any mode.
+
+7.3 Constraints and parasitics
+------------------------------
+
+The delivered constraints of each mode and corner are the signed-off ones with
+the reference pin of each clock written out, the register nearest the mean
+clock arrival at that corner with the port drivers of the constraints, and
+with ``set_propagated_clock [all_clocks]``, since the netlist holds the built
+tree. They need no helper of the sign-off tool. The mean arrivals are given in
+a comment. Each corner has its own reference pins, the same in every mode,
+as listed below (run 018).
+
+====== ========= ============================================================
+Corner Clock     Reference pin
+====== ========= ============================================================
+slow   clk       ``u_engine.u_lattice.g_channel[0].corner000[7]$_DFF_P_/CLK``
+slow   ring_clk  ``u_ring_node.buffer_data[4]$_DFFE_PP_/CLK``
+typ    clk       ``u_read_fifo.memory[1][6]$_DFFE_PP_/CLK``
+typ    ring_clk  ``u_ring_node.payload_count[1]$_SDFFE_PP0P_/CLK``
+fast   clk       ``u_engine.u_lattice.g_capture[7].data[26]$_DFF_P_/CLK``
+fast   ring_clk  ``u_command_fifo.memory[4][13]$_DFFE_PP_/CLK``
+====== ========= ============================================================
+
+Read with the netlist and SPEF alone, each delivered SDC gives the sign-off
+run's setup and hold slack of its mode and corner within 0.1 ps.
 
 The kit has one extraction rule set. The sign-off run extracts with it once
 and writes the slow and fast SPEF with capacitance scaled by 1.12 and 0.88
 (``*C_UNIT``), resistance unscaled. The three SPEF files are those of the
-sign-off run. Antenna diodes stay in both netlists, since they load their
-nets.
-
-The SDC files source the sign-off tool's helper to find the register nearest
-the mean clock arrival, which is read on the layout as each port's reference
-pin. Where the top level has no such helper, the reference pin of run 017 is
-``u_config.cfg_write$_DFFE_PP_/CLK`` for ``clk`` at the slow corner.
+sign-off run. The kit's extractor reads no fill of the database, so the SPEF
+files leave the block's fill out (section 9). Antenna diodes stay in both
+netlists, since they load their nets.
 
 8. Checks
 =========
 
 The block's own checks complement the sign-off run, which times every mode at
-the slow, typical and fast corners and checks DRC, LVS, antennas, the grid and
-static IR drop at run power. The checks and what each covers are listed
-below, with the result of run 017.
+the slow, typical and fast corners and checks DRC with the density rules,
+LVS, antennas, the grid and static IR drop at run power. The checks and what
+each covers are listed below, with the result of run 018. The last three run
+in ``make views``.
 
 ====================== ============================================================ ===========
-Check                  Covers                                                       Run 017
+Check                  Covers                                                       Run 018
 ====================== ============================================================ ===========
 scan flush             shift through every scan chain on the final netlist          pass
 four-state reset       no control output unknown after each reset (RTL)             pass
@@ -359,46 +417,105 @@ taps                   five TopMetal2 taps per rail, three north and two south  
 macro drivers          every SRAM input driven by a register or a tie cell          pass
 clock report           skew, insertion, SRAM clock lead, clock pin slew per corner  pass
 IR and EM              section 5.2                                                  pass
+fill timing            setup, hold, slew, capacitance and fanout in every mode and  pass
+                       corner with the fill grounded (section 9)
+constraints            each delivered SDC read with only the views and the kit's    pass
+                       Liberty: no unknown command, no empty match, no
+                       unconstrained endpoint, slack equal to sign-off's within
+                       5 ps
 abstract               pins against the layout and netlist, edges and layers, ten   pass
-                       taps, full obstruction of Metal1 to TopMetal1, TopMetal2
-                       straps covered 5 um around and taps left open
-port budgets           setup, hold and output delay of every budgeted port at each  pass
-                       corner (section 3.2), and no port or arc missing
+                       taps, obstruction of every layer, fill inside it, antenna
+                       areas recomputed from the DEF and the kit's LEFs
+port budgets           setup, hold, output delay and output hold of every budgeted  pass
+                       port in every mode and corner (section 3.2), budgets read
+                       from the constraints, no port or arc missing
 ====================== ============================================================ ===========
 
-The abstract and budget checks fail on a missing report section, an unread
-statement or a missing port, never pass on them. Each was seen to fail on a
-broken input: the earlier abstract with a full TopMetal2 obstruction (10
-taps covered), an abstract with a pin removed, a tap moved off its edge and a
-strap left open, and a model with an output delay raised over its budget and
-a setup arc renamed.
+Each check fails on a missing report section, an unread statement or a
+missing port, never passes on them, and was seen to fail on a broken input.
+The fill timing check failed on the filled layout of run 017 (309 fF against
+300 fF) and on that of the fourth ECO round (300.89 fF). The constraints
+check failed on a misspelt reference pin and on an unknown command. The
+abstract check failed on a missing or changed antenna area, an unread
+antenna or fill statement, a fill piece outside the obstruction and, earlier,
+on a pin removed, a tap moved off its edge and a strap left open. The budget
+check failed on an early model lowered under the hold bound, on a missing
+mode and on a constraint that it does not read.
 
 9. Metal fill and density
 =========================
 
-The block contains standard-cell fill only. It has no metal or active fill on
-any layer, and the chip must add fill over the whole block. The kit's density
-rules and extra rules were run with ``signoff run signoff/cce_decks.toml
---only drc`` on the final layouts of runs 014 and 017 (862 rules, 50 and 76
-minutes), with the same result. The extra rules found nothing. The density
-rules fail on every layer as expected without fill: the global density of
-Activ and of Metal1 to Metal5 is under 35% and of TopMetal1 and TopMetal2
-under 25%, and 47 windows of 800 x 800 um on Metal1 to Metal5 are under 25%
-coverage (run 017). Fill over the block adds capacitance that the block's SPEF does not contain. Floating fill on
-TopMetal2 in the routing channels is the least harmful, and fill on
-TopMetal1 and below should keep the density near the minimum.
+The block carries its own metal and active fill, and the kit's density rules
+pass on it alone. The chip must add no fill inside the block's outline. The
+fill is written by ``scripts/layout_fill.py`` to the kit's fill rules: pieces
+of 1 to 5 um on Metal1 to Metal5 and of 5 um and more on TopMetal1 and
+TopMetal2, on datatype 22, in the block's top cell. Metal fill also lies in
+the database as fill shapes, so that sign-off traces it for shorts, and
+Activ fill lies in the GDS only. Fill keeps 1.0 um from wires and pins on
+Metal1 and Metal4, 0.6 um on Metal2 and Metal3, 1.5 um on Metal5, 3.05 um on
+TopMetal1 and TopMetal2, 3 um in the margin between core and die edge, and
+1 um inside the die edge. Metal1 to Metal4 fill stays out of the SRAMs. The
+densities of run 018 are listed below, with those of run 017's unfilled
+layout.
+
+========== ========== ======== ==========
+Layer      Unfilled   Filled   Limits (%)
+========== ========== ======== ==========
+Activ      28.89      39.25    35 to 55
+GatPoly    16.86      16.86    15 or more
+Metal1     26.28      36.47    35 to 60
+Metal2     17.83      38.06    35 to 60
+Metal3     23.63      37.11    35 to 60
+Metal4     19.38      39.23    35 to 60
+Metal5     17.43      36.68    35 to 60
+TopMetal1  14.48      35.84    25 to 70
+TopMetal2  13.56      31.93    25 to 70
+========== ========== ======== ==========
+
+The kit's extractor reads no fill of the database, so the sign-off run's
+parasitics and the delivered SPEF leave the fill out. The own check
+``fill-timing`` extracts the final layout with every fill piece tied to
+``VSS`` and times every mode and corner on it. Grounded fill bounds floating
+fill from above, because a floating piece adds to a net at most the
+capacitance it would add grounded, while it shields the same. On run 017's
+layout the grounded fill cost 0.111 ns of setup at the slow corner (+0.120 to
++0.009 ns), 0.236 ns in ``shift``, and put one drive 1 net at 309 fF against
+its 300 fF limit, so the block was not shipped filled then. A third ECO round
+now repairs against that extraction before the fill is placed. The figures
+of run 018 are given below, with the fill grounded, against the sign-off run
+without fill.
+
+====== ====== ============== ============== ============== ==============
+Mode   Corner Setup, no fill Setup, fill    Hold, no fill  Hold, fill
+====== ====== ============== ============== ============== ==============
+func   slow   +0.223         +0.118         +0.218         +0.224
+func   typ    +1.988         +1.957         +0.163         +0.168
+func   fast   +2.501         +2.488         +0.100         +0.100
+shift  slow   +0.538         +0.302         +0.218         +0.224
+shift  typ    +3.358         +3.223         +0.163         +0.168
+shift  fast   +4.899         +4.823         +0.100         +0.100
+mbist  slow   +0.223         +0.118         +0.218         +0.224
+mbist  typ    +1.988         +1.957         +0.163         +0.168
+mbist  fast   +2.501         +2.488         +0.100         +0.100
+====== ====== ============== ============== ============== ==============
+
+With the fill grounded no pin is over its slew, capacitance or fanout
+limit, and the least capacitance slack is 0.78 fF at the slow corner. The
+chip's timing of the block with the delivered SPEF and models therefore
+leaves out up to 0.104 ns of setup at the slow corner in ``func`` and
+``mbist``, which the block keeps in hand (+0.118 ns with the fill grounded).
 
 10. Known limitations
 =====================
 
-The block is signed off (run 017). The limitations below remain.
+The block is signed off (run 018, release 1.2). The limitations below remain.
 
-- The density rules fail without fill, which the chip adds (section 9).
-- The timing models cover ``func`` mode only. ``shift`` and ``mbist`` at the
-  top need flat timing with the block's netlist, SPEF and SDC.
-- The models hold no output hold (minimum clock-to-output) arc.
-- The abstract carries no antenna values, so nets across the block's edge
-  need antenna diodes at the top (one beside each input of the block and each
-  gate that the block drives).
-- Chip wires on TopMetal2 over the block and fill over the block are not in
-  the block's parasitics (sections 6 and 9).
+- The delivered SPEF leaves the fill out, since the kit's extractor reads
+  none. The fill is timed with every piece grounded, an upper bound (section
+  9). No tool here extracts floating fill.
+- The abstract carries no partial metal areas of the block's own wiring
+  (section 6).
+- The models' setup arcs of the two reset ports count the capture clock
+  latency, although their constraint ignores it (section 7.2).
+- A top-level derate on the ``cce`` instance would derate its arcs twice
+  (section 7.2).

@@ -31,6 +31,7 @@ Run   Commit    Stage reached    WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC 
 015   c0cb968   ECO, sign-off (3) +0.032     0          +0.061     0         0     1,601,838
 016   cad6c38   ECO, sign-off     -0.314     -0.69      +0.099     0         0     1,601,838
 017   108601c   ECO, sign-off     +0.120     0          +0.100     0         0     1,601,838
+018   ab271f0   fill, sign-off   +0.223 (4) 0          +0.100     0         0     1,601,838
 ===== ========= ================ ========== ========== ========== ========= ===== ============
 
 (1) The global route database measured again with the fitted wire values of
@@ -42,6 +43,9 @@ without the ECO stage.
 
 (3) Both ECO rounds again on the routed base of run 014, whose stages were
 built at commit 464c306.
+
+(4) Without the fill, which the kit's extractor does not read. With every
+fill piece grounded, the project's own timing of the layout gives +0.118 ns.
 
 Records:
 
@@ -71,9 +75,11 @@ Records:
   of the pitch, and the two defects that run 016 showed.
 - ``017_release.rst``: the closure build, release 1.1, SIGNOFF PASS, its
   figures against run 014 and the extra DRC rules.
+- ``018_release.rst``: release 1.2, the block's metal and active fill, the
+  three ECO rounds with the fill grounded, and the hand-off views.
 
-``signoff.csv`` holds the figures of the sign-off run of run 017, written by
+``signoff.csv`` holds the figures of the sign-off run of run 018, written by
 ``signoff run --record`` in ``make signoff``.
 
-``layout.png`` is the final layout of run 017, drawn from its GDS by
+``layout.png`` is the final layout of run 018, drawn from its GDS by
 ``scripts/layout_picture.py``, as ``make picture`` does.
