@@ -458,9 +458,11 @@ cells:
 	    | grep -v '^OpenROAD\|^Features\|^This program\|^Components'; \
 	done
 
-# Hand-off views: GDS, LEF abstract, netlists, the SDC of each mode, SPEF and
-# Liberty at the slow, typical and fast corners from the sign-off run of the
-# same database, and the power report with the tap table.
+# Hand-off views: GDS, LEF abstract with antenna areas, netlists, late and
+# early Liberty and a stand-alone SDC for each mode and corner, and SPEF per
+# corner, from the sign-off run of the same database, with the power report
+# and the checks of the constraints, abstract and budgets. A checkout with
+# local changes gives only trial views (VIEWS_TRIAL=1).
 VIEWS_DATABASE ?= $(FINAL_DATABASE)
 VIEWS_DIR      ?= build/views
 VIEWS_RUN      ?= $(SIGNOFF_RUN)
