@@ -157,7 +157,29 @@ power report was written.
 the same commit gave SIGNOFF PASS (30 checks, the locked limits and the
 comparison with the recorded figures included).
 
-4. Not run
+4. Findings on the hand-off
+---------------------------
+
+The findings on the hand-off of release 1.1 (design review, rows V1 to V7)
+stand as below in release 1.2.
+
+==== ============================================== ========================
+No.  Finding                                        Release 1.2
+==== ============================================== ========================
+V1   no output hold in the models                   closed, early models
+V2   models for ``func`` only                       closed, every mode
+V3   no antenna areas in the abstract               closed
+V4   SDCs that need the sign-off tool's helper      closed, one per corner
+V5   no fill, density rules failing                 closed, block filled
+V6   manifest with local changes                    closed, one commit
+V7   models without derate, load counted twice      closed
+==== ============================================== ========================
+
+Open from these: the fill is timed grounded, an upper bound, because no tool
+here extracts floating fill, and the kit's extra rules have not run on the
+filled layout.
+
+5. Not run
 ----------
 
 The kit's extra DRC rules (``signoff/cce_decks.toml``) were not run on the

@@ -32,7 +32,7 @@ figures included). The clone's build folder started empty at commit
 0e91c46, the later stages ran as they were added, and the final `make
 signoff` found every stage up to date by content (run 018 record). Figures
 below come from run 018 unless a row says otherwise. Later commits change
-documents and records only.
+documents, records and one Makefile comment only.
 
 Release 1.2 differs from release 1.1 (run 017, commit 108601c) in its
 hand-off and its last steps. The block now carries its own metal and active
