@@ -3,7 +3,7 @@ Run table
 =========
 
 Each run that decided something has a record beside this table. For runs
-001 to 006, slack is setup on ``clk`` at the slow corner from the flow's own
+001 to 006, slack is setup on ``  clk`` at the slow corner from the flow's own
 timer after repair, with ideal clocks up to run 004 and with the clock tree
 and placement parasitics in runs 005 and 006. From run 007, slack is the
 sign-off run's worst setup over all modes at the slow corner, and hold its
@@ -11,28 +11,28 @@ worst over all modes and corners. Overflow is the total of global route. DRC
 is the count of the sign-off run's markers. Area is the synthesized cell
 area with macros.
 
-===== ========= ================ ========== ========== ========== ========= ===== ============
-Run   Commit    Stage reached    WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   Area (um2)
-===== ========= ================ ========== ========== ========== ========= ===== ============
-001   3ff0fa2   synthesis        \          \          \          \         \     1,550,244
-002   c74ff65   global route     -1.73      -207       \          8,032     \     1,550,244
-003   b97a4a6   placement        0.00       0.00       \          \         \     1,588,851
-004   9a3449e   global route     -0.21      -1.2       -0.275     0         \     1,601,838
-005   37e3fd2   clock tree       -0.34      -3.4       +0.030     \         \     1,601,838
-006   37e3fd2   global route     -0.28      -3.3       +0.027     0         \     1,601,838
-007   37e3fd2   GDS, sign-off    -3.55      -184.5     -1.54      0         2,371 1,601,838
-008   5ac4715   GDS, sign-off    -1.46      -22.4      -0.39      0         0     1,601,838
-009   b17acb2   GDS, sign-off    -1.84      -18.7      -0.28      0         0     1,601,838
-010   52e62d1   global route     -1.39 (1)  -55.2 (1)  \          0         \     1,601,838
-011   52e62d1   global route     -1.45 (1)  -80.5 (1)  \          0         \     1,601,838
-012   2d9971b   GDS, timing (2)  -0.168     -0.24      -0.113     0         \     1,601,838
-013   f910076   GDS, timing (2)  +0.008     0          -0.106     0         \     1,601,838
-014   34a1f4f   ECO, sign-off     -0.158     -0.27      +0.061     0         0     1,601,838
-015   c0cb968   ECO, sign-off (3) +0.032     0          +0.061     0         0     1,601,838
-016   cad6c38   ECO, sign-off     -0.314     -0.69      +0.099     0         0     1,601,838
-017   108601c   ECO, sign-off     +0.120     0          +0.100     0         0     1,601,838
-018   ab271f0   fill, sign-off   +0.223 (4) 0          +0.100     0         0     1,601,838
-===== ========= ================ ========== ========== ========== ========= ===== ============
+===== ========= ================== ========== ========== ========== ========= ===== ============
+Run   Commit    Stage reached      WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   Area (um2)
+===== ========= ================== ========== ========== ========== ========= ===== ============
+001   3ff0fa2   synthesis          \          \          \          \         \     1,550,244
+002   c74ff65   global route       -1.73      -207       \          8,032     \     1,550,244
+003   b97a4a6   placement          0.00       0.00       \          \         \     1,588,851
+004   9a3449e   global route       -0.21      -1.2       -0.275     0         \     1,601,838
+005   37e3fd2   clock tree         -0.34      -3.4       +0.030     \         \     1,601,838
+006   37e3fd2   global route       -0.28      -3.3       +0.027     0         \     1,601,838
+007   37e3fd2   GDS, sign-off      -3.55      -184.5     -1.54      0         2,371 1,601,838
+008   5ac4715   GDS, sign-off      -1.46      -22.4      -0.39      0         0     1,601,838
+009   b17acb2   GDS, sign-off      -1.84      -18.7      -0.28      0         0     1,601,838
+010   52e62d1   global route       -1.39 (1)  -55.2 (1)  \          0         \     1,601,838
+011   52e62d1   global route       -1.45 (1)  -80.5 (1)  \          0         \     1,601,838
+012   2d9971b   GDS, timing (2)    -0.168     -0.24      -0.113     0         \     1,601,838
+013   f910076   GDS, timing (2)    +0.008     0          -0.106     0         \     1,601,838
+014   34a1f4f   ECO, sign-off      -0.158     -0.27      +0.061     0         0     1,601,838
+015   c0cb968   ECO, sign-off (3)  +0.032     0          +0.061     0         0     1,601,838
+016   cad6c38   ECO, sign-off      -0.314     -0.69      +0.099     0         0     1,601,838
+017   108601c   ECO, sign-off      +0.120     0          +0.100     0         0     1,601,838
+018   ab271f0   fill, sign-off     +0.223 (4) 0          +0.100     0         0     1,601,838
+===== ========= ================== ========== ========== ========== ========= ===== ============
 
 (1) The global route database measured again with the fitted wire values of
 run 012. Run 011 is commit 52e62d1 with the row order of run 009, built from
