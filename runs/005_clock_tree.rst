@@ -1,6 +1,6 @@
-==========================================
+============================================
 Run 005: clock trees and the SRAM clock lead
-==========================================
+============================================
 
 1. Cause
 ========

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run 006: global route after the tree, wider street
-=================================================
+==================================================
 
 1. Cause
 ========
