@@ -11,7 +11,10 @@ database came out byte for byte that of run 017. The three fill-aware ECO
 rounds and the fill ran at commits 66d2d8b, 7b8ecb8 and ab271f0, and the
 final ``make signoff`` found every stage up to date by content and ran the
 sign-off and the project's own checks. The flow ran on 8 threads, the fill
-on 4, the sign-off run on 8.
+on 4, the sign-off run on 8. The three fill-aware rounds and the fill were
+built once more at commit 46e1507 in a copy of that build folder with them
+removed: the databases of every round, the fill list, the final database,
+its DEF and its GDS came out byte for byte the same.
 
 The sign-off verdict was SIGNOFF PASS (29 checks, with the locked limits
 beside the clone, the kit's main and density rules on the filled GDS, and
