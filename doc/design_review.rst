@@ -391,7 +391,9 @@ same as one written with every derate at 1.0. Run 018 is the release build
        round repairs against the grounded fill before the fill is placed.
      - Run 018: density rules in the sign-off run, ``make fill-timing`` in
        every mode and corner, and the run's record with the cost before and
-       after the third round.
+       after the third round. The kit's extra rules on the filled layout
+       found 1,309 fill width and spacing markers on Metal2 to Metal5, which
+       stay open.
    * - V6
      - low
      - The release manifest said "with local changes", since

@@ -472,6 +472,15 @@ TopMetal1  14.48      35.84    25 to 70
 TopMetal2  13.56      31.93    25 to 70
 ========== ========== ======== ==========
 
+The kit's extra rules, which the sign-off run leaves out as at a release,
+were run on the filled layout afterwards. Four of their six decks finished:
+three found nothing, and one found 1,309 markers of the fill rules on Metal2
+to Metal5 (M2Fil.a1 and M2Fil.b, minimum fill width 1 um and fill spacing
+0.42 um, and the same rules on the layers above), where a fill piece cut
+from the free room is not a rectangle and narrows, or comes near another
+piece, at a corner. A chip whose sign-off runs the extra rules will see
+them until the fill is cut again.
+
 The kit's extractor reads no fill of the database, so the sign-off run's
 parasitics and the delivered SPEF leave the fill out. The own check
 ``fill-timing`` extracts the final layout with every fill piece tied to
@@ -510,6 +519,8 @@ leaves out up to 0.104 ns of setup at the slow corner in ``func`` and
 
 The block is signed off (run 018, release 1.2). The limitations below remain.
 
+- The fill breaks the kit's extra fill rules in 1,309 places on Metal2 to
+  Metal5 (section 9).
 - The delivered SPEF leaves the fill out, since the kit's extractor reads
   none. The fill is timed with every piece grounded, an upper bound (section
   9). No tool here extracts floating fill.

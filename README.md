@@ -87,9 +87,16 @@ Open:
 - the clock network draws 49.6 mW of the 135.3 mW, much of it in the delay
   chains that balance its branches; recovering that power by the tree's
   structure is the next job
-- the kit's extra DRC rules have not run on the filled layout (they ran
-  without a marker on run 017's layout), and no tool here extracts floating
-  fill, so the fill is timed grounded, an upper bound
+- the kit's extra DRC rules (`signoff/cce_decks.toml`, left out of the
+  sign-off run as at a release) find 1,309 markers of the fill rules on the
+  filled layout: M2Fil.a1 and M2Fil.b and the same rules on Metal3 to
+  Metal5, where a fill piece cut from the free room is narrower than 1 um or
+  closer than 0.42 um to another at a corner. Four of the six extra decks
+  finished before this release was recorded, the other three without a
+  marker. `scripts/layout_fill.py` must cut pieces that keep those rules.
+  The main and density rules pass.
+- no tool here extracts floating fill, so the fill is timed grounded, an
+  upper bound
 
 Skew is deliberate at eight clock branches, which the ECO trim leaves early
 because their launching paths lack the setup slack (specification, section
@@ -112,7 +119,7 @@ and the sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv).
 | Outline | about 1.6:1 at 52% utilization | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um (1.60:1); 51.95% at synthesis, 63.2% final | sign-off placement, goal |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 4.49 m of wire, 333,118 vias | sign-off routing |
 | Routing | no overflow, no violation | overflow 0, router violations 0, antennas 0, opens and shorts 0 | flow, sign-off |
-| DRC, LVS | clean | main and density rules clean with the block's own fill, LVS clean; extra rules clean on run 017's unfilled layout | sign-off, `signoff/cce_decks.toml` |
+| DRC, LVS | clean | main and density rules clean with the block's own fill, LVS clean; extra rules: 1,309 fill-rule markers on Metal2 to Metal5 fill (open), clean on run 017's unfilled layout | sign-off, `signoff/cce_decks.toml` |
 | Supply taps | five TopMetal2 taps per rail, 3 north, 2 south | five per rail at 0.16 to 0.84 of the width | `make taps` |
 | Scan | eight chains within one flip-flop | chains of 642 and 643 cells, each starting on a ring clock cell, flushed on the final netlist | `make scan-flush` |
 | SRAM clock | about 0.7 ns ahead of the register leaves | 0.69 ns at slow (0.63 to 0.76), 0.43 ns at typical, 0.31 ns at fast | `make clock-report` |
