@@ -473,8 +473,8 @@ TopMetal2  13.56      31.93    25 to 70
 ========== ========== ======== ==========
 
 The kit's extra rules, which the sign-off run leaves out as at a release,
-were run on the filled layout afterwards. Four of their six decks finished:
-three found nothing, and one found 1,309 markers of the fill rules on Metal2
+were run on the filled layout afterwards. Five of their six decks finished:
+four found nothing, and one found 1,309 markers of the fill rules on Metal2
 to Metal5 (M2Fil.a1 and M2Fil.b, minimum fill width 1 um and fill spacing
 0.42 um, and the same rules on the layers above), where a fill piece cut
 from the free room is not a rectangle and narrows, or comes near another

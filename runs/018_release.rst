@@ -187,14 +187,14 @@ floating fill.
 
 ``signoff run signoff/cce_decks.toml --only drc`` (main, extra and density
 rules, 8 jobs) was started on the final layout after the release runs.
-When this record was written, four of the six extra decks had finished.
-Three found nothing. The fourth found 1,309 markers of the kit's fill rules:
+When this record was written, five of the six extra decks had finished.
+Four found nothing. The fourth found 1,309 markers of the kit's fill rules:
 M2Fil.a1 (702), M2Fil.b (263), M3Fil.a1 (174), M3Fil.b (101), M4Fil.a1
 (52), M4Fil.b (16) and M5Fil.b (1). Their edge pairs meet diagonally at
 corners of fill pieces, which the fill script cuts from the free room and
 which are then not always rectangles. The main, wells and density decks of
-that run gave no marker, as in the sign-off run. The other two extra decks
-had not finished. The fill script must cut pieces that keep the fill width
+that run gave no marker, as in the sign-off run. The sixth extra deck had
+not finished. The fill script must cut pieces that keep the fill width
 and spacing at corners, which changes the fill-aware ECO rounds' inputs too. Floating fill was not
 extracted, since no tool here can. The chip-level antenna check against the
 new abstract was not run.

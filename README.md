@@ -91,8 +91,8 @@ Open:
   sign-off run as at a release) find 1,309 markers of the fill rules on the
   filled layout: M2Fil.a1 and M2Fil.b and the same rules on Metal3 to
   Metal5, where a fill piece cut from the free room is narrower than 1 um or
-  closer than 0.42 um to another at a corner. Four of the six extra decks
-  finished before this release was recorded, and three of them gave no
+  closer than 0.42 um to another at a corner. Five of the six extra decks
+  finished before this release was recorded, and four of them gave no
   marker. `scripts/layout_fill.py` must cut pieces that keep those rules.
   The main and density rules pass.
 - no tool here extracts floating fill, so the fill is timed grounded, an
