@@ -297,6 +297,15 @@ eco2: eco
 # +0.101 ns came out at -0.103 ns with the fill), so a fourth round repairs
 # on the third one's routed layout and its fill.
 FILL_THREADS ?= 4
+# Pin swaps are left out of these rounds. In run 020 each of the third,
+# fourth and fifth rounds swapped the same three input pins on one lattice
+# path (stage 9 to stage 10 of channel 0) and read +0.16 ns at its estimate,
+# and each next round found the path back at -0.054, -0.058 and -0.117 ns
+# with the fill: a swapped pin's nets are timed on their Steiner estimate in
+# place of the filled extraction, which made the gain appear, while the path
+# kept a drive 1 XNOR placed 460 um from its load (157 fF, 1.65 ns). Without
+# swaps the repair has to size or buffer.
+FILL_ROUND_REPAIR = SKIP_PIN_SWAP=1
 FILL_ROUND_INPUTS = flow/eco.tcl flow/report_helpers.tcl flow/rebuffer_chains.tcl \
                     scripts/layout_fill.py scripts/fill_parasitics.tcl \
                     constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
@@ -306,9 +315,9 @@ FILL_ROUND_INPUTS = flow/eco.tcl flow/report_helpers.tcl flow/rebuffer_chains.tc
 define fill_round
 	@mkdir -p $(STAMPS) $(WORK_HOME)/results/ihp-sg13g2/cce/$(1)
 	@results=$(WORK_HOME)/results/ihp-sg13g2/cce/$(1); \
-	run="ECO_THREADS=$(ECO_THREADS) $(ORFS) FLOW_VARIANT=$(1) $(ECO2_SIZING) run RUN_SCRIPT=$(CURDIR)/$(or $(4),flow/eco.tcl)"; \
+	run="ECO_THREADS=$(ECO_THREADS) $(ORFS) FLOW_VARIANT=$(1) $(ECO2_SIZING) $(FILL_ROUND_REPAIR) run RUN_SCRIPT=$(CURDIR)/$(or $(4),flow/eco.tcl)"; \
 	spef=$$results/6_fill_grounded.spef; \
-	hash=$$( (cat $(STAMPS)/$(3) $(FILL_ROUND_INPUTS) $(4); echo '$(ECO2_SIZING)') | sha256sum | cut -c1-64) || exit 1; \
+	hash=$$( (cat $(STAMPS)/$(3) $(FILL_ROUND_INPUTS) $(4); echo '$(ECO2_SIZING)'; echo '$(FILL_ROUND_REPAIR)') | sha256sum | cut -c1-64) || exit 1; \
 	if [ -f $$results/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): up to date"; \
 	else \
