@@ -391,8 +391,10 @@ fill: eco5
 # Sign-off
 # ------------------------------------------------------------------------------
 # The sign-off run first, then the project's own checks on the same layout.
-# Each own check that fails must stand in signoff/pending under own:NAME, as
-# the sign-off run's misses stand there under their own keys.
+# An own check that fails is reported OPEN only if it stands in
+# signoff/pending under own:NAME; the locked pending list admits rows of
+# sign-off checks only, so such a row fails the lock check and a failing own
+# check fails make signoff.
 FINAL_DATABASE := $(FILL_RESULTS)/6_final.odb
 SIGNOFF_RUN    := $(SIGNOFF_OUT)/cce
 OWN_CHECKS     := scan-flush xcheck check-tm2 taps check-macro-drivers clock-report ir-em fill-timing

@@ -424,8 +424,9 @@ same as one written with every derate at 1.0. Run 018 is the release build
 ==========================================
 
 The clock network of release 1.2 was rebuilt for power (run 019 for the
-candidates, run 020 for the build). Rows C1 to C5 are the findings on the job
-as it was set, each with the fix that the job took over. Rows R1 to R8 come
+candidates, run 020 for the build, run 022 for release 1.3). Rows C1 to C5
+are the findings on the job as it was set, each with the fix that the job
+took over, and row P1 a finding of the build. Rows R1 to R8 come
 from a review of the changed clock structure, made before the build by a
 reviewer who had no part in it, with the requirements, the specification and
 the change, on run 019's tree stage.
@@ -451,10 +452,11 @@ the change, on run 019's tree stage.
        copies included, as the tree builds them. Candidates are judged by
        setup WNS and TNS too, at the estimate and at global route.
      - Run 019's candidate table (setup at the tree stage and at global
-       route) and run 020's sign-off setup (+0.092 ns). Open: with the fill
-       grounded, run 020 misses by 0.087 ns from a held stage 9 copy of
-       channel 0 into stage 10, whose branch it now launches after. Leaving
-       the held branches untrimmed did not keep their lead.
+       route), and release 1.3's sign-off run (run 022, setup +0.268 ns) and
+       fill timing (+0.111 ns with the fill grounded). Open: the held
+       branches do not lead (2.06 to 2.43 ns against a mean of 2.321 ns in
+       run 022), so their lead was not built by design. Setup closes without
+       it once the repair no longer counts on pin swaps (P1).
    * - C2
      - high
      - The ECO trim as it stood raises every branch more than 0.12 ns short
@@ -464,8 +466,8 @@ the change, on run 019's tree stage.
        more than 0.30 ns (0.38 ns in a held branch) ahead of the latest
        register, only that far, and still no further than its launching
        setup slack less 0.1 ns.
-     - Run 020's ECO clock report (trimmed branches and cells) and the power
-       by group in its record.
+     - Run 020's ECO clock report (trimmed branches and cells, the same
+       layout in run 022) and the power by group in run 022's record.
    * - C3
      - medium
      - A spread bound that leaves out "deliberate skew" is met by holding
@@ -483,7 +485,7 @@ the change, on run 019's tree stage.
      - Every gate and copy drives its registers through a drive 4 leaf
        buffer, and the ungated registers sit behind a delay cell in a gate's
        place and the same leaf buffer.
-     - Clock pin slew in run 020's sign-off run and clock report at every
+     - Clock pin slew in run 022's sign-off run and clock report at every
        corner.
    * - C5
      - medium
@@ -493,6 +495,17 @@ the change, on run 019's tree stage.
        candidate is then recorded as open and not released, and release 1.2
        stays the signed-off release.
      - ``signoff/pending`` and the README's status.
+   * - P1
+     - high
+     - Run 020 missed fill timing by 0.087 ns. Each fill-aware ECO round
+       repaired the stage 9 to stage 10 lattice path at its estimate by
+       swapping three input pins (+0.16 ns), and each next round found it
+       slow again, because a swapped pin's nets are timed on their estimate
+       in place of the filled extraction. A drive 1 XNOR 460 um from its
+       load (157 fF) stayed on the path.
+     - The three fill-aware rounds swap no pins, so they size and buffer.
+     - Run 022: the rounds start at -0.054, +0.084 and +0.098 ns with the
+       fill grounded, and ``fill-timing`` passes at +0.111 ns.
    * - R1
      - high
      - The held list matches the seven gates' copies too, 96 branches and
@@ -513,14 +526,14 @@ the change, on run 019's tree stage.
      - Release 1.3 is a new hand-off: new insertion table, reference pins,
        models and budgets, and the integration notes tell the chip to
        balance to the new insertion.
-     - Run 020's views, budget report and integration notes.
+     - Run 022's views, budget report and integration notes (release 1.3).
    * - R3
      - medium
      - With a trim floor of 0.12 ns, a target spread of 0.40 ns lets an
        untrimmed branch stay 0.52 ns ahead, over the 0.45 ns bound.
      - Targets of 0.30 and 0.38 ns keep the floor inside the bounds, and the
        ECO warns when its spread after the trim is over 0.525 ns.
-     - Run 020's ECO clock report and clock report.
+     - Run 020's ECO clock report and run 022's clock report.
    * - R4
      - medium
      - The candidates' power was a placement estimate beside release 1.2's
@@ -529,7 +542,7 @@ the change, on run 019's tree stage.
      - The goals are judged on the sign-off run's ``power_mw`` and
        ``clock_power_mw`` of the rebuilt layout. Run 019's table gives the
        placement and global route estimates of both trees side by side.
-     - Run 020's sign-off power and goals.
+     - Run 022's sign-off power and goals.
    * - R5
      - medium
      - At the placement estimate, 3 gate clock pins and 112 leaf buffer
@@ -540,21 +553,21 @@ the change, on run 019's tree stage.
        made the tree 0.17 ns later throughout, while repeaters only where a
        tree load lies over 500 um from its driver took 0.08 ns off the tail
        and 390 cells off the trim (run 019, candidates K and L).
-     - Open. Run 020's clock report gives register clock pin slew only.
+     - Open. Run 022's clock report gives register clock pin slew only.
    * - R6
      - low
      - The SRAM clock lead falls to 0.576 ns at the tree stage (0.686 ns in
        release 1.2), which leaves SRAM input hold at fast 0.075 to 0.121 ns
        after repair. The ECO only lowers the lead.
      - The ECO trim raises the register mean, which widens the lead.
-     - Run 020's clock report (lead window 0.5 to 0.9 ns) and sign-off hold
+     - Run 022's clock report (lead window 0.5 to 0.9 ns) and sign-off hold
        at the SRAM pins.
    * - R7
      - low
      - The specification and integration notes still described the delay
        chains, and the change had no review row or run record.
      - Specification sections 9 and 10, the integration notes, this table
-       and the run records 019 and 020.
+       and the run records 019, 020 and 022.
      - This table and the documents.
    * - R8
      - low

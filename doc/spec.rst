@@ -622,9 +622,11 @@ referred to ``ring_clk`` and every scan output to ``clk`` in all modes.
 
 Placement, the clock tree and routing repair against one set of flow
 constraints, and the post-route ECO stage repairs again with each mode's own
-constraints in turn. Its third round repairs against the extraction of the
-filled layout, with every fill piece grounded, before the block's metal and
-active fill is placed. The flow constraints differ from the sign-off
+constraints in turn. Its third, fourth and fifth rounds repair against the
+extraction of the filled layout, with every fill piece grounded, before the
+block's metal and active fill is placed. These three rounds swap no pins:
+a swap's nets are timed on their estimate in place of the filled
+extraction, so the gain that it shows is not there once they are rerouted. The flow constraints differ from the sign-off
 constraints as listed below, and no difference hides a path that sign-off
 times without the ECO stage seeing it.
 

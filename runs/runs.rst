@@ -35,6 +35,7 @@ Run   Commit    Stage reached      WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DR
 019   a978496   global route (5)   -0.227     -0.23      \          0         \     1,601,838
 020   73ad3e9   fill, sign-off     +0.092 (4) 0          +0.101     0         0     1,601,838
 021   a7fe8f1   fill, sign-off (6) +0.052 (4) 0          +0.101     0         0     1,601,838
+022   ebe9ef9   fill, sign-off (7) +0.268 (4) 0          +0.101     0         0     1,601,838
 ===== ========= ================== ========== ========== ========== ========= ===== ============
 
 (1) The global route database measured again with the fitted wire values of
@@ -49,7 +50,8 @@ built at commit 464c306.
 
 (4) Without the fill, which the kit's extractor does not read. With every
 fill piece grounded, the project's own timing of the layout gives +0.118 ns
-in run 018, -0.087 ns in run 020 and -0.117 ns in run 021.
+in run 018, -0.087 ns in run 020, -0.117 ns in run 021 and +0.111 ns in run
+022.
 
 (5) Candidate J of the clock network candidates, the one built as run 020,
 measured at global route. The other candidates are in its record.
@@ -57,6 +59,10 @@ measured at global route. The other candidates are in its record.
 (6) Run 020 with a sixth fill-aware ECO round, on a copy of its build
 folder. With every fill piece grounded it gives -0.117 ns, against -0.087 ns
 in run 020; the round was taken out of the flow again (run 020 record).
+
+(7) Release 1.3: run 020's tree and routed layout, and the three fill-aware
+ECO rounds again without pin swaps, on a copy of run 020's build folder
+whose stages up to the second ECO round were up to date (run 022 record).
 
 Records:
 
@@ -93,10 +99,12 @@ Records:
 - ``020_release_candidate.rst``: the release 1.3 candidate with the clock
   network balanced by its structure, its figures against run 018, and the
   fill timing that keeps it from release.
+- ``022_release.rst``: release 1.3, the cause and fix of run 020's fill
+  timing miss, and its figures against releases 1.1 and 1.2.
 
-``signoff.csv`` holds the figures of the sign-off run of run 020, written by
-``signoff run --record`` in ``make signoff``. Run 018's are in its commit,
-14e7cb2.
+``signoff.csv`` holds the figures of the sign-off run of run 022, written by
+``signoff run --record`` in ``make signoff`` and committed as 69c6acd. Run
+018's are in its commit, 14e7cb2.
 
-``layout.png`` is the final layout of run 018, drawn from its GDS by
+``layout.png`` is the final layout of run 022, drawn from its GDS by
 ``scripts/layout_picture.py``, as ``make picture`` does.

@@ -12,8 +12,8 @@ The block is flat, in IHP SG13G2 at 137.5 MHz (slow corner, 1.08 V, 125 C).
 
 ![Final layout](runs/layout.png)
 
-The final layout of run 018, 2,256 x 1,444 um, drawn from its GDS: the north
-and south SRAM rows, the lattice cluster of eight banks with channels A and B
+The final layout of run 022 (release 1.3), 2,256 x 1,444 um, drawn from its
+GDS: the north and south SRAM rows, the lattice cluster of eight banks with channels A and B
 and a 160 um street between the two banks of each row, and the placed cells
 and Metal2 to Metal5 routing of the west zone, the east zone, band S and the
 channels, under the TopMetal straps. The block's metal and active fill is in
@@ -21,36 +21,34 @@ the GDS but not drawn.
 
 ## Status
 
-Release 1.2 (run 018, commit ab271f0, record and views at 14e7cb2) remains the
-signed-off release. Run 020 is the candidate for release 1.3, which rebuilds
-the clock network for power and keeps everything else. It is not released,
-because one own check misses: with every fill piece grounded, setup in
-`func` and `mbist` at the slow corner reads -0.087 ns (`fill-timing`). The
-locked pending list admits rows of sign-off checks only, so this miss of an
-own check stands here and in the run 020 record, `signoff/pending` is empty,
-and `make signoff` on this commit ends with that check failing.
+Release 1.3 (run 022, built at commit ebe9ef9, record and views at 69c6acd)
+is the signed-off release. It rebuilds the clock network of release 1.2
+(run 018, commit ab271f0, record and views at 14e7cb2) for power and keeps
+everything else. Run 022 is `make signoff` in a clean clone of ebe9ef9 whose
+build folder was a copy of run 020's: synthesis to the second ECO round were
+up to date by content, and the three fill-aware ECO rounds, the fill, the
+sign-off run and the own checks ran (run 022 record). Its sign-off run ended
+in SIGNOFF PASS (29 checks, the locked limits, the kit's density rules and
+the two power goals included), and every own check passed, fill timing
+included. On the record commit 69c6acd `make views` wrote the hand-off views
+with their checks passing and `signoff run --release` ended in SIGNOFF PASS.
+`runs/signoff.csv` holds run 022's figures. `signoff/pending` is empty.
 
-Run 020 is `make signoff` in a clean clone whose build folder started empty
-at commit a978496; each stage was built from inputs equal to those of commit
-73ad3e9 (run 020 record). Its sign-off run ended in SIGNOFF PASS (29 checks,
-the locked limits, the kit's density rules and the two power goals
-included), and every other own check passed. Its recorded figures were
-committed (commit a0cf8b0), and on that commit `make views` (39 views,
-every check passing) and `signoff run --release` (SIGNOFF PASS, 30 checks)
-ran as a rehearsal of the release (run 020 record). `runs/signoff.csv` holds run 020's
-figures. Commit 830c9fd corrected the clock report's count of gate copies
-(its bounds and verdict unchanged).
+Every clock gate is copied at each group of up to eight of its registers and
+drives it through a drive 4 leaf buffer, the tree is built from the clock
+ports with drive 16 trunks and drive 4 leaves, the ungated registers sit
+behind a delay cell in a gate's place, and the trims raise only what the
+spread bound needs. Power fell from 135.3 to 112.2 mW, the clock network's
+share from 49.6 to 27.6 mW, and the mean `clk` insertion at the slow corner
+from 3.65 to 2.32 ns. The insertion and the port budgets' reference have
+moved with it, so a chip built to release 1.2's figures must be balanced
+again (integration notes, section 3.1).
 
-In run 020 every clock gate is copied at each group of up to eight of its
-registers and drives it through a drive 4 leaf buffer, the tree is built
-from the clock ports with drive 16 trunks and drive 4 leaves, the ungated
-registers sit behind a delay cell in a gate's place, and the trims raise
-only what the spread bound needs. Power fell from 135.3 to 112.2 mW, the
-clock network's share from 49.6 to 27.6 mW, and the mean `clk` insertion at
-the slow corner from 3.65 to 2.32 ns. The insertion and the port budgets'
-reference therefore move, and a chip built to release 1.2's figures must be
-balanced again once release 1.3 is out (integration notes, section 3.1).
-The fill now keeps the kit's fill width and spacing rules at corners.
+Run 020, the first build of this clock network, missed the fill timing check
+by 0.087 ns, because each fill-aware ECO round had repaired its worst path
+by pin swaps whose gain existed only in the round's estimate. Those rounds
+now swap no pins, and run 022 gives +0.111 ns with the fill grounded (run
+022 record, review finding P1).
 
 RTL freeze stands: the RTL is that of commit 11d2a13, and the outline is
 fixed with it (die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um).
@@ -72,76 +70,85 @@ Closed:
   as a small tree of its own, TopMetal1 straps every 31.3 um of each net, a
   post-route ECO stage in five rounds (clock trim on the extraction held to
   each branch's launching slack, repair in func, shift and mbist with each
-  mode's constraints, incremental route, then three rounds on the extraction
-  with the fill grounded), and metal and active fill cut as rectangles to
-  the kit's fill rules
-- release 1.2 (run 018): every sign-off check and own check, the hand-off
-  views with their checks, and `signoff run --release`
-- run 020: every sign-off check (setup +0.092 ns and hold +0.101 ns in
-  every mode and corner, clock pin slew 94 ps at typical, static IR drop
-  0.77% at run power, power 112.2 mW with the clock network at 27.6 mW,
-  both under their goals), and every own check but `fill-timing`: scan flush
-  through every chain, four-state reset check of the RTL, TopMetal2
-  spacing, the ten taps, macro drivers, the clock report at every corner
-  (mean `clk` insertion 2.321 ns against 3.2, spread 0.472 ns against 0.525
-  and 0.412 ns outside the held branches against 0.45, 0.431 ns in the
-  report before its count of gate copies was corrected, SRAM clock lead
-  0.57 ns at slow), IR drop and electromigration (worst 0.651 of the allowance)
+  mode's constraints, incremental route, then three rounds without pin
+  swaps on the extraction with the fill grounded), and metal and active fill
+  cut as rectangles to the kit's fill rules
+- release 1.3 (run 022): every sign-off check (setup +0.268 ns and hold
+  +0.101 ns in every mode and corner, clock pin slew 94 ps at typical,
+  static IR drop 0.77% at run power, power 112.2 mW with the clock network
+  at 27.6 mW, both under their goals), every own check (scan flush through
+  every chain, four-state reset check of the RTL, TopMetal2 spacing, the ten
+  taps, macro drivers, the clock report at every corner, IR drop and
+  electromigration, fill timing at +0.111 ns), the hand-off views with their
+  checks, and `signoff run --release`
 
 Open:
 
-- `fill-timing` on run 020: -0.087 ns of setup at slow in `func` and `mbist`
-  with the fill grounded (an upper bound, since no tool here extracts
-  floating fill), on the lattice path from a channel 0 stage 9 register to
-  stage 10. The held stage 9 branch launches 0.26 ns after the stage 10
-  branch captures there, where release 1.1 held it early: leaving the held
-  branches untrimmed did not keep their lead (review finding C1). A sixth
-  fill-aware ECO round (run 021) made it worse (-0.117 ns), so the flow keeps
-  five. Next: the lead of the held branches by design at the tree stage, or
-  a later capture branch where setup needs it, then the release build.
+- the eight branches that release 1.1 held early no longer lead (2.06 to
+  2.43 ns against a mean of 2.321 ns at slow). Setup closes without that
+  lead, but it was not built by design at the tree stage (review finding
+  C1)
 - repeaters on the longest clock tree wires (review finding R5): a
   candidate of run 019 took 2 mW and 390 trim cells more off the tree stage
-  and is not built yet
+  and is not built
+- two SRAMs (`DTH_1`, `SHP_B`) see their clock 0.47 ns ahead of the register
+  mean at slow, under the 0.5 ns that the clock report's window asks of the
+  mean lead (0.566 ns); sign-off hold at the SRAM pins passes
 - no tool here extracts floating fill, so the fill is timed grounded, an
   upper bound
+- the kit's extra DRC decks: the one that holds the fill rules gave no
+  marker on run 020's fill; the decks were started on run 022's layout
+  (see the run 022 record for how far they got)
 
-Skew is deliberate at the eight clock branches that release 1.1 held early
-(specification, section 10), which the tree stage leaves as built. The block
-is flat, so flat timing is the sign-off run's own, and the own check
-`fill-timing` times the layout with its fill.
+The block is flat, so flat timing is the sign-off run's own, and the own
+check `fill-timing` times the layout with its fill.
 
 ## Targets and results
 
-Release 1.2 is run 018, the sign-off run of commit ab271f0; the candidate for
-release 1.3 is run 020 (build described above, record at a0cf8b0). Runs are
-described in [runs/runs.rst](runs/runs.rst), and run 020's sign-off figures
+Release 1.3 is run 022 (built at commit ebe9ef9, record at 69c6acd), and
+release 1.2 is run 018, the sign-off run of commit ab271f0. Runs are
+described in [runs/runs.rst](runs/runs.rst), and run 022's sign-off figures
 are recorded in [runs/signoff.csv](runs/signoff.csv).
 
-| Target | Specification | Release 1.2 (run 018) | Run 020 | Source |
+| Target | Specification | Release 1.2 (run 018) | Release 1.3 (run 022) | Source |
 |---|---|---|---|---|
-| Core clock | 7.27 ns, setup at the slow corner in func and mbist | met, +0.223 ns without the fill, +0.118 ns with it grounded | met, +0.092 ns without the fill; -0.087 ns with it grounded (open) | sign-off, `make fill-timing` |
+| Core clock | 7.27 ns, setup at the slow corner in func and mbist | met, +0.223 ns without the fill, +0.118 ns with it grounded | met, +0.268 ns without the fill, +0.111 ns with it grounded | sign-off, `make fill-timing` |
 | Ring clock | 20 ns | met in every mode | met in every mode | sign-off |
 | Hold | met at every corner and mode | met, +0.100 ns | met, +0.101 ns | sign-off, `make fill-timing` |
 | Throughput | 137.5 Mpixel/s | 137.55 Mpixel/s | 137.55 Mpixel/s | sign-off goal |
-| Cells | about 31,000, without buffers | 31,006 at synthesis; 49,786 placed | 31,006 at synthesis; 48,962 placed (784 gate copies, 968 hold buffers against 2,222) | sign-off size, `make cells` |
+| Cells | about 31,000, without buffers | 31,006 at synthesis; 49,786 placed | 31,006 at synthesis; 48,970 placed (784 gate copies, 968 hold buffers against 2,222) | sign-off size, `make cells` |
 | Outline | about 1.6:1 at 52% utilization | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um; 63.2% final | the same outline; 61.3% final | sign-off placement, clock report |
-| Signal layers | Metal1 to Metal5 | 4.49 m of wire, 333,118 vias | 4.35 m, 326,131 vias | sign-off routing |
+| Signal layers | Metal1 to Metal5 | 4.49 m of wire, 333,118 vias | 4.35 m, 326,187 vias | sign-off routing |
 | Routing | no overflow, no violation | overflow 0, violations 0 | overflow 0, violations 0 | flow, sign-off |
-| DRC, LVS | clean | main and density rules clean, LVS clean; extra rules: 1,309 fill-rule markers | main and density rules clean, LVS clean; the one extra deck that holds the fill rules, run on its own: 0 markers (the other five not run) | sign-off |
+| DRC, LVS | clean | main and density rules clean, LVS clean; extra rules: 1,309 fill-rule markers | main and density rules clean, LVS clean; extra rules: see Open | sign-off |
 | Supply taps | five TopMetal2 taps per rail | five per rail | five per rail | `make taps` |
 | Scan | eight chains within one flip-flop | flushed on the final netlist | flushed on the final netlist | `make scan-flush` |
 | Power | at most 129 mW in the peak-power workload, typical | 135.3 mW | 112.2 mW | sign-off goal |
 | Clock network power | at most 43 mW, same run | 49.6 mW | 27.6 mW | sign-off goal |
 | `clk` mean insertion, slow | at most 3.2 ns | 3.647 ns (typ 2.333, fast 1.614) | 2.321 ns (typ 1.501, fast 1.048) | `make clock-report` |
-| `clk` register spread, slow | at most 0.525 ns; 0.45 ns outside the eight held branches | 0.526 ns; 0.362 ns | 0.472 ns; 0.412 ns | `make clock-report` |
+| `clk` register spread, slow | at most 0.525 ns; 0.45 ns outside the eight held branches | 0.526 ns; 0.362 ns | 0.475 ns; 0.416 ns | `make clock-report` |
 | Clock tree cells | reported by kind | 3,305 drivers: 104 gates, 1,930 tree buffers (all drive 16), 43 leaf split buffers, 850 trim cells at the tree stage and 340 in the ECO, 34 SRAM branch, 4 ring chain | 3,573 drivers: 104 gates and 784 copies, 888 gate leaf buffers, 266 delay cells and 266 leaf buffers for ungated registers, 559 tree buffers (144 drive 16), 12 leaf split buffers, 658 trim cells at the tree stage and 1 in the ECO, 32 SRAM branch, 3 ring chain | `make clock-report` |
 | SRAM clock | about 0.7 ns ahead of the register leaves | 0.69 ns at slow (0.63 to 0.76) | 0.57 ns at slow (0.47 to 0.63) | `make clock-report` |
 | Clock pin slew | 150 ps at typical | 114 ps | 94 ps | sign-off |
 | Static IR drop | under 2% at 1.25 x peak power (1.6% at peak) | 0.93% at run power | 0.77% at run power; 0.68% (VDD) and 0.96% (VSS) at 1.25 times | sign-off, `make ir-em` |
-| Electromigration | under 70% of the LEF limit at 1.25 x peak | worst 0.517 (VDD, Metal1), 0.646 (VSS, Metal5) | worst 0.651 (VDD, Metal1), 0.573 (VSS, Metal1) | `make ir-em` |
+| Electromigration | under 70% of the LEF limit at 1.25 x peak | worst 0.517 (VDD, Metal1), 0.646 (VSS, Metal5) | worst 0.650 (VDD, Metal1), 0.574 (VSS, Metal1) | `make ir-em` |
 | Memory BIST | passes on the final netlist | passes | passes | sign-off gatesim |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% and 97.4%; 30 of 30 and 20 of 20 | unchanged | sign-off, CI |
-| Sign-off | SIGNOFF PASS | PASS, `--release` PASS, every own check | PASS; own check `fill-timing` open | sign-off |
+| Sign-off | SIGNOFF PASS | PASS, `--release` PASS, every own check | PASS, `--release` PASS, every own check | sign-off |
+
+The clock network power job was set against release 1.1 (run 017, commit
+108601c). Its targets, from the clock report at the slow corner and the
+sign-off run, are compared below.
+
+| Figure | Release 1.1 (run 017) | Target | Release 1.3 (run 022) |
+|---|---|---|---|
+| power in the peak-power workload, typical | 135.3 mW | at most 129 mW | 112.2 mW |
+| clock network power, same run | 49.6 mW | at most 43 mW | 27.6 mW |
+| `clk` mean register insertion, slow | 3.65 ns | at most 3.2 ns | 2.321 ns |
+| `clk` register spread, every register | 0.525 ns | at most 0.525 ns | 0.475 ns |
+| the same, outside the eight held branches | not measured | at most 0.45 ns | 0.416 ns |
+| setup and hold, every mode and corner | +0.120 / +0.100 ns | met | +0.268 / +0.101 ns |
+| clock tree cells | 3,468 | reported by kind | 2,917 and 784 gate copies (cell breakdown); 3,573 drivers by kind above |
 
 ## Documents
 
@@ -182,7 +189,7 @@ at placement, and `signoff run --early` on the placed database.
 | `make route` | global route with repair and antenna repair, detailed route, fill cells |
 | `make finish` | final database, netlist and GDS of the flow |
 | `make eco`, `make eco2` | the first two rounds of the post-route ECO stage, on the extraction |
-| `make eco3`, `make eco4`, `make eco5` | three more rounds, each on the extraction of its layout with the fill grounded |
+| `make eco3`, `make eco4`, `make eco5` | three more rounds, each on the extraction of its layout with the fill grounded, without pin swaps |
 | `make fill` | metal and active fill of the fifth round's layout, in the database and the GDS: the final layout |
 | `make signoff` | the whole build with the ECO and the fill, `signoff run signoff/cce.toml --record`, then `make own-checks` |
 | `make own-checks` | the project's own checks on the final layout, each failing unless it stands in `signoff/pending` (which, under the locked pending list, can hold rows of sign-off checks only) |
