@@ -22,8 +22,9 @@ Clocks              ``clk`` 7.27 ns, ``ring_clk`` 20 ns
 Supply              1.2 V, one domain (``VDD``, ``VSS``)
 =================== =======================================
 
-Figures come from run 018, the build of release 1.2: its sign-off run at
-commit ab271f0 and the views written from its final database.
+Figures come from run 022, the build of release 1.3: ``make signoff`` at
+commit ebe9ef9, its sign-off run and own checks as recorded at commit
+69c6acd, and the views written from its final database at that commit.
 
 2. Pins
 =======
@@ -35,7 +36,7 @@ at the same heights, so the chip-level bus runs straight through the block
 between the DRAM controller on the east and the scaler on the west. The table
 below gives each group with its clock and its budget outside the block
 (section 3.2). Positions are pin centres in um from the lower left corner of
-the die, run 018 (the same since run 014).
+the die, run 022 (the same since run 014).
 
 =========================================== ===== ===== ================= ========= ==========
 Ports                                       Pins  Edge  Position          Clock     Budget
@@ -71,37 +72,42 @@ synchronized. In ``shift`` mode both clocks run at 40 ns on one waveform.
 The insertion delay from the clock port to the registers is given below, from
 the clock report of the final layout with the sign-off run's parasitics, as
 the rising-edge arrival midway between early and late, with the drive 8
-buffer of the constraints at the port (run 018). The SRAM clock pins are fed
-0.63 to 0.76 ns ahead of the registers at the slow corner and are not in the
+buffer of the constraints at the port (run 022). The SRAM clock pins are fed
+0.47 to 0.63 ns ahead of the registers at the slow corner and are not in the
 table.
 
 ======== ====== ========= ========= =========
 Clock    Corner Min (ns)  Mean (ns) Max (ns)
 ======== ====== ========= ========= =========
-clk      slow   3.355     3.647     3.880
-clk      typ    2.174     2.333     2.546
-clk      fast   1.519     1.614     1.810
-ring_clk slow   3.904     3.938     3.997
-ring_clk typ    2.431     2.454     2.498
-ring_clk fast   1.628     1.646     1.679
+clk      slow   2.060     2.321     2.536
+clk      typ    1.339     1.501     1.659
+clk      fast   0.936     1.048     1.175
+ring_clk slow   2.899     2.979     3.185
+ring_clk typ    1.792     1.843     1.981
+ring_clk fast   1.183     1.218     1.315
 ======== ====== ========= ========= =========
 
 Port budgets count from the mean register arrival that the timing models
-carry, without a driver at the port and with the derates: 3.471, 2.244 and
-1.569 ns for ``clk`` and 3.905, 2.436 and 1.636 ns for ``ring_clk`` at the
-slow, typical and fast corners (run 018, the same in every mode). Eight ``clk`` branches are early on purpose
-(Inchworm-CCE specification, section 10), so the ``clk`` arrivals spread by
-0.526 ns at the slow corner. The top-level clock tree must deliver its own
-registers that talk to the block at that arrival, within the port skew that
-the budgets leave.
+carry, without a driver at the port and with the derates: 2.168, 1.424 and
+1.004 ns for ``clk`` and 2.945, 1.825 and 1.208 ns for ``ring_clk`` at the
+slow, typical and fast corners (run 022, the same in every mode). The eight
+``clk`` branches that release 1.1 held early (Inchworm-CCE specification,
+section 10) are left as the tree builds them, and the ECO raises one only
+where it lies more than 0.38 ns ahead of the latest register. At the slow
+corner the clock report holds the mean ``clk`` register insertion under
+3.2 ns, and the spread under 0.525 ns over every register and under 0.45 ns
+outside those branches. Run 022 gives 2.321, 0.475 and 0.416 ns. The
+top-level clock tree must deliver its own registers that talk to the block
+at the models' mean arrival, within the port skew that the budgets leave.
 
-The candidate for release 1.3 (run 020, not released) rebuilds the clock
-network for power, and its ``clk`` insertion is 2.321, 1.501 and 1.048 ns
-at the slow, typical and fast corners, and its ``ring_clk`` insertion 2.978,
-1.843 and 1.218 ns. A chip balanced to the figures above must be balanced
-again when release 1.3 is out, since every output of the block would then
-arrive about 1.3 ns earlier at the slow corner and output hold would fail.
-These notes stay with release 1.2 until then.
+The ``clk`` insertion is about 1.3 ns lower at the slow corner than in
+release 1.2 (a mean of 2.321 ns in run 022 against 3.647 ns in run 018), and
+0.8 and 0.6 ns lower at the typical and fast corners. The ``ring_clk``
+insertion fell by about 1.0 ns at slow. A chip built to the figures of
+release 1.2 must be balanced again to those above (2.168, 1.424 and 1.004 ns
+for ``clk`` in the models), because every output of the block then arrives
+that much earlier than its capturing register expects and output hold
+would fail.
 
 3.2 Port budgets
 ----------------
@@ -122,7 +128,7 @@ of the constraints. The check reads *P*, *U*, *B*, the loads and the case
 analysis of each mode from that mode's constraints. ``func`` and ``mbist``
 share their budgets, and ``shift`` gives the scan ports 10 ns at a 40 ns
 period. The margins below, in ns, are those of the worst port of each group
-in ``func`` (run 018). The hold columns give the room left for the chip's own
+in ``func`` (run 022). The hold columns give the room left for the chip's own
 hold, on inputs the allowed hold less the model's, on outputs the early
 clock-to-output less the bound.
 
@@ -130,21 +136,22 @@ clock-to-output less the bound.
 Group     Ports Budget Setup  Setup  Setup  Hold   Hold   Hold
                        slow   typ    fast   slow   typ    fast
 ========= ===== ====== ====== ====== ====== ====== ====== ======
-pixel in  39    2.9    2.499  3.150  3.515  0.694  0.403  0.234
-pixel out 33    3.3    2.778  3.145  3.359  0.303  0.137  0.067
-bus in    144   3.6    1.280  2.127  2.621  0.920  0.516  0.273
-bus out   144   3.6    1.568  2.315  2.734  0.547  0.286  0.167
-ring in   17    9.0    8.950  9.506  9.816  0.606  0.358  0.227
-ring out  17    9.0    9.374  9.776  10.002 0.317  0.169  0.083
-scan in   8     3.6    14.045 14.713 15.081 0.744  0.420  0.242
-scan out  8     3.6    1.933  2.529  2.856  0.336  0.184  0.113
-BIST out  2     3.6    2.386  2.820  3.041  0.519  0.266  0.149
+pixel in  39    2.9    2.758  3.313  3.615  0.690  0.397  0.244
+pixel out 33    3.3    2.459  2.951  3.222  0.325  0.174  0.088
+bus in    144   3.6    1.438  2.225  2.659  0.448  0.224  0.104
+bus out   144   3.6    1.553  2.320  2.751  0.749  0.411  0.236
+ring in   17    9.0    9.017  9.548  9.845  0.659  0.397  0.254
+ring out  17    9.0    9.499  9.863  10.068 0.353  0.187  0.094
+scan in   8     3.6    13.944 14.692 15.087 0.554  0.299  0.165
+scan out  8     3.6    1.802  2.426  2.785  0.533  0.305  0.178
+BIST out  2     3.6    2.491  2.879  3.093  0.536  0.282  0.151
 ========= ===== ====== ====== ====== ====== ====== ====== ======
 
-Release 1.1 gave larger input margins (2.706 ns for ``pix_in_*`` at slow),
-because its models carried no derate. The least output hold margin is
-0.067 ns (``pix_out_*`` at the fast corner), so a chip register that
-captures those outputs may be clocked at most 0.067 ns after the mean
+The models of release 1.1 carried no derate, so its input margins were
+optimistic (2.706 ns for ``pix_in_*`` at slow, where the derated models of
+release 1.2 gave 2.499 ns in run 018). The least output hold margin of run
+022 is 0.088 ns (``pix_out_*`` at the fast corner), so a chip register that
+captures those outputs may be clocked at most 0.088 ns after the mean
 arrival, its own hold time included.
 
 3.3 Test and reset ports
@@ -189,29 +196,30 @@ the north edge at 1/6, 1/2 and 5/6 of the width and two on the south edge at
 1/4 and 3/4. Each tap sits on the 3 um TopMetal1 strap of its net nearest
 that fraction, runs from the die edge to the core ring, and is the block's only
 ``VDD`` or ``VSS`` pin. The taps are listed below with the current that each
-carries at 1.25 times the peak-power workload (run 018). Centres are in um
+carries at 1.25 times the peak-power workload (run 022). Centres are in um
 from the lower left corner of the die, and the width is measured along the
 edge.
 
 ====== ====== =========== =========== ====== ========= ============
 Rail   Edge   x           y           Width  Layer     Current (mA)
 ====== ====== =========== =========== ====== ========= ============
-VDD    north  399.500     1,428.670   8.000  TopMetal2 25.71
-VDD    north  1,151.500   1,428.670   8.000  TopMetal2 25.71
-VDD    north  1,903.500   1,428.670   8.000  TopMetal2 23.76
-VDD    south  587.500     15.290      8.000  TopMetal2 34.03
-VDD    south  1,715.500   15.290      8.000  TopMetal2 31.72
-VSS    north  352.500     1,432.670   8.000  TopMetal2 25.59
-VSS    north  1,104.500   1,432.670   8.000  TopMetal2 26.65
-VSS    north  1,856.500   1,432.670   8.000  TopMetal2 23.77
-VSS    south  540.500     11.290      8.000  TopMetal2 33.48
-VSS    south  1,668.500   11.290      8.000  TopMetal2 31.45
+VDD    north  399.500     1,428.670   8.000  TopMetal2 21.36
+VDD    north  1,151.500   1,428.670   8.000  TopMetal2 21.25
+VDD    north  1,903.500   1,428.670   8.000  TopMetal2 19.76
+VDD    south  587.500     15.290      8.000  TopMetal2 28.09
+VDD    south  1,715.500   15.290      8.000  TopMetal2 26.39
+VSS    north  352.500     1,432.670   8.000  TopMetal2 21.26
+VSS    north  1,104.500   1,432.670   8.000  TopMetal2 22.04
+VSS    north  1,856.500   1,432.670   8.000  TopMetal2 19.76
+VSS    south  540.500     11.290      8.000  TopMetal2 27.69
+VSS    south  1,668.500   11.290      8.000  TopMetal2 26.11
 ====== ====== =========== =========== ====== ========= ============
 
 The VDD and VSS taps of one position stand a quarter of the strap pitch to
 either side of the nominal fraction, 47 um apart, because the TopMetal1
 straps of the two nets alternate. The five taps of each rail carry about
-140.9 mA in all, which is the run's 135.3 mW at 1.2 V times 1.25.
+116.8 mA in all (116.9 mA on ``VSS``), which is the run's 112.2 mW at 1.2 V
+times 1.25.
 
 5.2 IR drop and electromigration
 --------------------------------
@@ -219,46 +227,46 @@ straps of the two nets alternate. The five taps of each rail carry about
 The power report scales the sign-off run's static currents by 1.25 and judges
 every grid segment and via against 70% of the technology LEF's
 ``DCCURRENTDENSITY`` at 125 C, and the static drop of each rail against 2%.
-The drop at 1.25 times the run's power is given below (run 018).
+The drop at 1.25 times the run's power is given below (run 022).
 
 ====== ============ ======== =========== ======
 Rail   Drop (mV)    Drop     Limit       Result
 ====== ============ ======== =========== ======
-VDD    10.80        0.900%   2%          pass
-VSS    13.93        1.160%   2%          pass
+VDD    8.19         0.683%   2%          pass
+VSS    11.55        0.963%   2%          pass
 ====== ============ ======== =========== ======
 
 The 2% is the block's own share. The chip's trunks and bumps add their drop
 on top, so the top level must hold its share within the chip budget.
 
 The worst element of each layer is given below as its current over the
-allowed current, so that 1.000 stands at 70% of the LEF limit (run 018).
+allowed current, so that 1.000 stands at 70% of the LEF limit (run 022).
 
 ========== ======== ========
 Layer      VDD      VSS
 ========== ======== ========
-Metal1     0.517    0.610
-Via1       0.068    0.055
-Metal2     0.006    0.006
-Via2       0.068    0.055
-Metal3     0.001    0.001
-Via3       0.068    0.055
-Metal4     0.328    0.478
-Via4       0.104    0.110
-Metal5     0.401    0.646
-TopVia1    0.277    0.472
-TopMetal1  0.150    0.399
-TopVia2    0.234    0.213
-TopMetal2  0.380    0.106
+Metal1     0.650    0.574
+Via1       0.038    0.053
+Metal2     0.005    0.003
+Via2       0.038    0.053
+Metal3     0.001    0.000
+Via3       0.038    0.053
+Metal4     0.271    0.396
+Via4       0.086    0.091
+Metal5     0.331    0.535
+TopVia1    0.229    0.391
+TopMetal1  0.124    0.330
+TopVia2    0.193    0.176
+TopMetal2  0.313    0.088
 ========== ======== ========
 
-Every segment and via of both rails is under its allowance, the worst a
-Metal5 strap of ``VSS`` over an SRAM. The Metal1 rails, which reached 1.745
-of the allowance in run 014 with a TopMetal1 strap of each net every 94 um,
-stay under 0.61 with one every 31.3 um. Each supply tap lands on an 8 um
-TopMetal1 run 40 um past the core ring, with full via arrays where it
-crosses its own net, which brought the TopVia1 arrays beside the ``VSS``
-taps from 1.21 (run 009) to 0.47. The report is delivered with the block.
+Every segment and via of both rails is under its allowance, and the Metal1
+rails are the worst of them. They reached 1.745 of the allowance in run 014
+with a TopMetal1 strap of each net every 94 um, and stay under 0.66 with one
+every 31.3 um. Each supply tap lands on an 8 um TopMetal1 run 40 um past the
+core ring, with full via arrays where it crosses its own net, which brought
+the TopVia1 arrays beside the ``VSS`` taps from 1.21 (run 009) to 0.39. The
+report is delivered with the block.
 
 6. Abstract
 ===========
@@ -282,13 +290,13 @@ carry).
 Each signal pin carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` (oxide
 model ``OXIDE1``, on the pin's layer), summed over the instance pins of the
 pin's net inside the block from the kit's cell and SRAM abstracts, 0 where
-there is none. The figures below come from the abstract of run 018.
+there is none. The figures below come from the abstract of run 022.
 
 =========================== ================================================
 Item                        Value
 =========================== ================================================
-Inputs with a diode         102 of 215 (``sg13g2_antennanp`` on the net)
-Input gate area             0.1092 to 3.6270 um2, the largest on ``clk``
+Inputs with a diode         111 of 215 (``sg13g2_antennanp`` on the net)
+Input gate area             0.1092 to 2.1762 um2, the largest on ``clk``
 Output diffusion area       0.7068 um2 (``scan_out[0]``) to 2.8272 um2 (``scan_out[6]``)
 Gate area on outputs        0 on all 204, each output net holds only its driver
 =========================== ================================================
@@ -383,18 +391,18 @@ clock arrival at that corner with the port drivers of the constraints, and
 with ``set_propagated_clock [all_clocks]``, since the netlist holds the built
 tree. They need no helper of the sign-off tool. The mean arrivals are given in
 a comment. Each corner has its own reference pins, the same in every mode,
-as listed below (run 018).
+as listed below (run 022).
 
-====== ========= ============================================================
+====== ========= ===================================================================
 Corner Clock     Reference pin
-====== ========= ============================================================
-slow   clk       ``u_engine.u_lattice.g_channel[0].corner000[7]$_DFF_P_/CLK``
-slow   ring_clk  ``u_ring_node.buffer_data[4]$_DFFE_PP_/CLK``
-typ    clk       ``u_read_fifo.memory[1][6]$_DFFE_PP_/CLK``
-typ    ring_clk  ``u_ring_node.payload_count[1]$_SDFFE_PP0P_/CLK``
-fast   clk       ``u_engine.u_lattice.g_capture[7].data[26]$_DFF_P_/CLK``
-fast   ring_clk  ``u_command_fifo.memory[4][13]$_DFFE_PP_/CLK``
-====== ========= ============================================================
+====== ========= ===================================================================
+slow   clk       ``u_engine.g_shaper[1].u_shaper.shaped[6]$_DFF_P_/CLK``
+slow   ring_clk  ``u_command_fifo.memory[6][7]$_DFFE_PP_/CLK``
+typ    clk       ``u_engine.u_lattice.g_channel[0].fraction7[23]$_DFF_P_/CLK``
+typ    ring_clk  ``u_ring_node.buffer_data[7]$_DFFE_PP_/CLK``
+fast   clk       ``u_config.register_address[5]$_DFFE_PP_/CLK``
+fast   ring_clk  ``u_ring_node.buffer_data[7]$_DFFE_PP_/CLK``
+====== ========= ===================================================================
 
 Read with the netlist and SPEF alone, each delivered SDC gives the sign-off
 run's setup and hold slack of its mode and corner within 0.1 ps.
@@ -412,11 +420,11 @@ netlists, since they load their nets.
 The block's own checks complement the sign-off run, which times every mode at
 the slow, typical and fast corners and checks DRC with the density rules,
 LVS, antennas, the grid and static IR drop at run power. The checks and what
-each covers are listed below, with the result of run 018. The last three run
+each covers are listed below, with the result of run 022. The last three run
 in ``make views``.
 
 ====================== ============================================================ ===========
-Check                  Covers                                                       Run 018
+Check                  Covers                                                       Run 022
 ====================== ============================================================ ===========
 scan flush             shift through every scan chain on the final netlist          pass
 four-state reset       no control output unknown after each reset (RTL)             pass
@@ -463,31 +471,33 @@ Activ fill lies in the GDS only. Fill keeps 1.0 um from wires and pins on
 Metal1 and Metal4, 0.6 um on Metal2 and Metal3, 1.5 um on Metal5, 3.05 um on
 TopMetal1 and TopMetal2, 3 um in the margin between core and die edge, and
 1 um inside the die edge. Metal1 to Metal4 fill stays out of the SRAMs. The
-densities of run 018 are listed below, with those of run 017's unfilled
+densities of run 022 are listed below, with those of run 017's unfilled
 layout.
 
 ========== ========== ======== ==========
 Layer      Unfilled   Filled   Limits (%)
 ========== ========== ======== ==========
-Activ      28.89      39.25    35 to 55
-GatPoly    16.86      16.86    15 or more
-Metal1     26.28      36.47    35 to 60
-Metal2     17.83      38.06    35 to 60
-Metal3     23.63      37.11    35 to 60
-Metal4     19.38      39.23    35 to 60
-Metal5     17.43      36.68    35 to 60
-TopMetal1  14.48      35.84    25 to 70
+Activ      28.89      38.59    35 to 55
+GatPoly    16.86      16.74    15 or more
+Metal1     26.28      36.13    35 to 60
+Metal2     17.83      37.42    35 to 60
+Metal3     23.63      37.02    35 to 60
+Metal4     19.38      39.33    35 to 60
+Metal5     17.43      36.65    35 to 60
+TopMetal1  14.48      35.80    25 to 70
 TopMetal2  13.56      31.93    25 to 70
 ========== ========== ======== ==========
 
 The kit's extra rules, which the sign-off run leaves out as at a release,
-were run on the filled layout afterwards. Five of their six decks finished:
-four found nothing, and one found 1,309 markers of the fill rules on Metal2
-to Metal5 (M2Fil.a1 and M2Fil.b, minimum fill width 1 um and fill spacing
-0.42 um, and the same rules on the layers above), where a fill piece cut
-from the free room is not a rectangle and narrows, or comes near another
-piece, at a corner. A chip whose sign-off runs the extra rules will see
-them until the fill is cut again.
+were run on the filled layout of run 018 afterwards. Five of their six decks
+finished: four found nothing, and one found 1,309 markers of the fill rules
+on Metal2 to Metal5 (M2Fil.a1 and M2Fil.b, minimum fill width 1 um and fill
+spacing 0.42 um, and the same rules on the layers above), where a fill piece
+cut from the free room is not a rectangle and narrows, or comes near another
+piece, at a corner. The fill is now cut as separate rectangles, and the deck
+that holds the fill rules found no marker on the filled layout of run 020.
+The extra decks were not run to completion on run 022, whose fill was made
+again with the same script.
 
 The kit's extractor reads no fill of the database, so the sign-off run's
 parasitics and the delivered SPEF leave the fill out. The own check
@@ -497,38 +507,47 @@ fill from above, because a floating piece adds to a net at most the
 capacitance it would add grounded, while it shields the same. On run 017's
 layout the grounded fill cost 0.111 ns of setup at the slow corner (+0.120 to
 +0.009 ns), 0.236 ns in ``shift``, and put one drive 1 net at 309 fF against
-its 300 fF limit, so the block was not shipped filled then. A third ECO round
-now repairs against that extraction before the fill is placed. The figures
-of run 018 are given below, with the fill grounded, against the sign-off run
-without fill.
+its 300 fF limit, so the block was not shipped filled then. ECO rounds three
+to five now repair against that extraction before the fill is placed, and
+they swap no pins. A swapped pin's nets are timed on their Steiner estimate
+rather than on the filled extraction. In run 021 the swaps showed a gain at
+the estimate that the rerouted layout lost, and the check failed at
+-0.117 ns. The figures of run 022 are given below, with the fill grounded,
+against the sign-off run without fill.
 
 ====== ====== ============== ============== ============== ==============
 Mode   Corner Setup, no fill Setup, fill    Hold, no fill  Hold, fill
 ====== ====== ============== ============== ============== ==============
-func   slow   +0.223         +0.118         +0.218         +0.224
-func   typ    +1.988         +1.957         +0.163         +0.168
-func   fast   +2.501         +2.488         +0.100         +0.100
-shift  slow   +0.538         +0.302         +0.218         +0.224
-shift  typ    +3.358         +3.223         +0.163         +0.168
-shift  fast   +4.899         +4.823         +0.100         +0.100
-mbist  slow   +0.223         +0.118         +0.218         +0.224
-mbist  typ    +1.988         +1.957         +0.163         +0.168
-mbist  fast   +2.501         +2.488         +0.100         +0.100
+func   slow   +0.268         +0.111         +0.230         +0.268
+func   typ    +1.978         +1.960         +0.144         +0.171
+func   fast   +2.521         +2.510         +0.101         +0.102
+shift  slow   +1.056         +0.854         +0.230         +0.225
+shift  typ    +3.649         +3.534         +0.144         +0.158
+shift  fast   +5.069         +5.003         +0.101         +0.102
+mbist  slow   +0.268         +0.111         +0.230         +0.268
+mbist  typ    +1.978         +1.960         +0.144         +0.171
+mbist  fast   +2.521         +2.510         +0.101         +0.102
 ====== ====== ============== ============== ============== ==============
 
-With the fill grounded no pin is over its slew, capacitance or fanout
-limit, and the least capacitance slack is 0.78 fF at the slow corner. The
-chip's timing of the block with the delivered SPEF and models therefore
-leaves out up to 0.104 ns of setup at the slow corner in ``func`` and
-``mbist``, which the block keeps in hand (+0.118 ns with the fill grounded).
+With the fill grounded every mode and corner meets setup and hold, and no
+pin is over its slew, capacitance or fanout limit. The least capacitance
+slack is 3.16 fF at the slow corner. The chip's timing of the block with the
+delivered SPEF and models therefore leaves out up to 0.157 ns of setup at
+the slow corner in ``func`` and ``mbist``, which the block keeps in hand
+(+0.111 ns with the fill grounded).
 
 10. Known limitations
 =====================
 
-The block is signed off (run 018, release 1.2). The limitations below remain.
+The block is signed off (run 022, release 1.3). Its sign-off run gives
+SIGNOFF PASS with 29 checks, and the release run on the same database gives
+SIGNOFF PASS with 30, since it also holds the figures to the run table. Every
+own check passes. The limitations below remain.
 
-- The fill breaks the kit's extra fill rules in 1,309 places on Metal2 to
-  Metal5 (section 9).
+- The fill of run 018 broke the kit's extra fill rules in 1,309 places on
+  Metal2 to Metal5. The deck that holds the fill rules gave no marker on the
+  fill of run 020, and the extra decks were not run to completion on run 022
+  (section 9).
 - The delivered SPEF leaves the fill out, since the kit's extractor reads
   none. The fill is timed with every piece grounded, an upper bound (section
   9). No tool here extracts floating fill.

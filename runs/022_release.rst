@@ -9,9 +9,14 @@ folder was a copy of run 020's, whose stages up to the second ECO round had
 been built from inputs equal to ebe9ef9's, so ``make`` found synthesis to the
 second ECO round up to date by content and ran the third, fourth and fifth
 ECO rounds, the fill, the sign-off run and the own checks. The recorded
-figures are commit 69c6acd, on which ``make views`` and ``signoff run
---release`` ran. The clock network is run 020's as built (candidate J of run
-019, record of run 020).
+figures are commit 69c6acd. The clock network is run 020's as built
+(candidate J of run 019, record of run 020).
+
+The sign-off run ended in SIGNOFF PASS (29 checks, the locked limits, the
+kit's density rules and both power goals included), and every own check
+passed. On commit 69c6acd ``make views`` wrote 39 views in 694 s with the
+constraint, abstract and budget checks passing, and ``signoff run
+--release`` ended in SIGNOFF PASS (30 checks, the record included).
 
 2. Cause and fix of run 020's fill timing miss
 ----------------------------------------------
@@ -60,9 +65,9 @@ through the XNOR, which drives 157 fF as before.
 
 The table below sets run 022's sign-off run, clock report (slow corner) and
 cell breakdown (``scripts/cell_breakdown.tcl`` on the final database)
-beside release 1.2 (run 018) and release 1.1 (run 017, the job's reference).
-Run 017's figures are those of its record where run 018 did not change
-them.
+beside release 1.1 (run 017, commit 108601c, the power job's reference) and
+release 1.2 (run 018, commit ab271f0). Run 017's figures are those of its
+record, and a backslash marks one that it does not give.
 
 =========================================== ============ ============ ============
 Figure                                      Run 017      Run 018      Run 022
@@ -82,7 +87,7 @@ clock pin slew, typical (ps)                114          114          94
 setup, worst mode and corner (ns)           +0.120       +0.223       +0.268
 setup with the fill grounded (ns)           \            +0.118       +0.111
 hold, worst mode and corner (ns)            +0.100       +0.100       +0.101
-hold buffers                                \            2,222        968
+hold buffers                                2,221        2,222        968
 clock tree cells (cell breakdown)           3,468        3,468        2,917
 clock gate copies                           0            0            784
 placed cells, fill aside                    49,763       49,786       48,970
