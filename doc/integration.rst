@@ -101,7 +101,8 @@ top-level clock tree must deliver its own registers that talk to the block
 at the models' mean arrival, within the port skew that the budgets leave.
 
 The ``clk`` insertion is about 1.3 ns lower at the slow corner than in
-release 1.2 (a mean of 2.321 ns in run 022 against 3.647 ns in run 018), and
+releases 1.1 and 1.2 (a mean of 2.321 ns in run 022, commit ebe9ef9, against
+3.65 ns in run 017, commit 108601c, and 3.647 ns in run 018), and
 0.8 and 0.6 ns lower at the typical and fast corners. The ``ring_clk``
 insertion fell by about 1.0 ns at slow. A chip built to the figures of
 release 1.2 must be balanced again to those above (2.168, 1.424 and 1.004 ns
