@@ -138,7 +138,14 @@ lower insertion also more than halved the hold buffers.
   (0.517 in release 1.2).
 - Clock pin slew at slow reaches 155 ps at one reset synchronizer of the
   command FIFO. The limit of 150 ps applies at typical, where it is 94 ps.
-- The build folder was not started empty for this run. A rebuild from an
-  empty build folder is reported in the README if it was made.
+- The build folder was not started empty for this run. A rebuild of commit
+  69c6acd from an empty build folder (``make signoff`` in a clean clone, 8
+  threads) was started after the release run and had not finished when
+  this record was written, so the layout has not yet been shown to rebuild
+  byte for byte from nothing.
+- The kit's extra DRC decks (``signoff run signoff/cce_decks.toml --only
+  drc``) were started on run 022's layout after the sign-off run and had
+  not finished when this record was written. The deck that holds the fill
+  rules gave no marker on run 020's fill, which was cut by the same script.
 - Repeaters on the longest clock tree wires (review finding R5) are not
   built.

@@ -97,8 +97,10 @@ Open:
 - no tool here extracts floating fill, so the fill is timed grounded, an
   upper bound
 - the kit's extra DRC decks: the one that holds the fill rules gave no
-  marker on run 020's fill; the decks were started on run 022's layout
-  (see the run 022 record for how far they got)
+  marker on run 020's fill, cut by the same script; on run 022's layout the
+  decks had not finished when this was written (run 022 record)
+- run 022's build folder was a copy of run 020's; a rebuild from an empty
+  build folder had not finished when this was written (run 022 record)
 
 The block is flat, so flat timing is the sign-off run's own, and the own
 check `fill-timing` times the layout with its fill.
