@@ -394,8 +394,8 @@ same as one written with every derate at 1.0. Run 018 is the release build
        after the third round. The kit's extra rules on the filled layout
        found 1,309 fill width and spacing markers on Metal2 to Metal5.
        ``scripts/layout_fill.py`` now cuts every piece as a rectangle that
-       keeps the fill width and spacing at corners, and the deck that holds
-       the fill rules gives no marker on run 020's layout.
+       keeps the fill width and spacing at corners. On run 022's layout
+       every extra deck and the density rules give no marker.
    * - V6
      - low
      - The release manifest said "with local changes", since

@@ -495,10 +495,9 @@ finished: four found nothing, and one found 1,309 markers of the fill rules
 on Metal2 to Metal5 (M2Fil.a1 and M2Fil.b, minimum fill width 1 um and fill
 spacing 0.42 um, and the same rules on the layers above), where a fill piece
 cut from the free room is not a rectangle and narrows, or comes near another
-piece, at a corner. The fill is now cut as separate rectangles, and the deck
-that holds the fill rules found no marker on the filled layout of run 020.
-The extra decks were not run to completion on run 022, whose fill was made
-again with the same script.
+piece, at a corner. The fill is now cut as separate rectangles. On the filled
+layout of run 022 every extra deck ran (862 rules with the density rules, in
+5,576 s) and none found a marker.
 
 The kit's extractor reads no fill of the database, so the sign-off run's
 parasitics and the delivered SPEF leave the fill out. The own check
@@ -545,10 +544,6 @@ SIGNOFF PASS with 29 checks, and the release run on the same database gives
 SIGNOFF PASS with 30, since it also holds the figures to the run table. Every
 own check passes. The limitations below remain.
 
-- The fill of run 018 broke the kit's extra fill rules in 1,309 places on
-  Metal2 to Metal5. The deck that holds the fill rules gave no marker on the
-  fill of run 020, and the extra decks were not run to completion on run 022
-  (section 9).
 - The delivered SPEF leaves the fill out, since the kit's extractor reads
   none. The fill is timed with every piece grounded, an upper bound (section
   9). No tool here extracts floating fill.

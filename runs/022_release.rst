@@ -143,9 +143,9 @@ lower insertion also more than halved the hold buffers.
   threads) was started after the release run and had not finished when
   this record was written, so the layout has not yet been shown to rebuild
   byte for byte from nothing.
-- The kit's extra DRC decks (``signoff run signoff/cce_decks.toml --only
-  drc``) were started on run 022's layout after the sign-off run and had
-  not finished when this record was written. The deck that holds the fill
-  rules gave no marker on run 020's fill, which was cut by the same script.
+- The kit's extra DRC decks ran on run 022's layout after the sign-off run
+  (``signoff run signoff/cce_decks.toml --only drc``, 862 rules with the
+  density rules, 5,576 s): no marker, where release 1.2 had 1,309 fill-rule
+  markers.
 - Repeaters on the longest clock tree wires (review finding R5) are not
   built.

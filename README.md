@@ -96,9 +96,6 @@ Open:
   mean lead (0.566 ns); sign-off hold at the SRAM pins passes
 - no tool here extracts floating fill, so the fill is timed grounded, an
   upper bound
-- the kit's extra DRC decks: the one that holds the fill rules gave no
-  marker on run 020's fill, cut by the same script; on run 022's layout the
-  decks had not finished when this was written (run 022 record)
 - run 022's build folder was a copy of run 020's; a rebuild from an empty
   build folder had not finished when this was written (run 022 record)
 
@@ -122,7 +119,7 @@ are recorded in [runs/signoff.csv](runs/signoff.csv).
 | Outline | about 1.6:1 at 52% utilization | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um; 63.2% final | the same outline; 61.3% final | sign-off placement, clock report |
 | Signal layers | Metal1 to Metal5 | 4.49 m of wire, 333,118 vias | 4.35 m, 326,187 vias | sign-off routing |
 | Routing | no overflow, no violation | overflow 0, violations 0 | overflow 0, violations 0 | flow, sign-off |
-| DRC, LVS | clean | main and density rules clean, LVS clean; extra rules: 1,309 fill-rule markers | main and density rules clean, LVS clean; extra rules: see Open | sign-off |
+| DRC, LVS | clean | main and density rules clean, LVS clean; extra rules: 1,309 fill-rule markers | main and density rules clean, LVS clean; extra rules: no marker | sign-off, `signoff/cce_decks.toml` |
 | Supply taps | five TopMetal2 taps per rail | five per rail | five per rail | `make taps` |
 | Scan | eight chains within one flip-flop | flushed on the final netlist | flushed on the final netlist | `make scan-flush` |
 | Power | at most 129 mW in the peak-power workload, typical | 135.3 mW | 112.2 mW | sign-off goal |
