@@ -138,11 +138,12 @@ lower insertion also more than halved the hold buffers.
   (0.517 in release 1.2).
 - Clock pin slew at slow reaches 155 ps at one reset synchronizer of the
   command FIFO. The limit of 150 ps applies at typical, where it is 94 ps.
-- The build folder was not started empty for this run. A rebuild of commit
-  69c6acd from an empty build folder (``make signoff`` in a clean clone, 8
-  threads) was started after the release run and had not finished when
-  this record was written, so the layout has not yet been shown to rebuild
-  byte for byte from nothing.
+- The build folder of run 022 was not started empty. ``make signoff`` on
+  commit 69c6acd in another clean clone with an empty build folder (8
+  threads) rebuilt every stage, and the final database, GDS, DEF, netlist
+  and fill list came out byte for byte the same as run 022's, as did every
+  stage's database before them (the GDS of the stages before the fill
+  differ only in their time stamps).
 - The kit's extra DRC decks ran on run 022's layout after the sign-off run
   (``signoff run signoff/cce_decks.toml --only drc``, 862 rules with the
   density rules, 5,576 s): no marker, where release 1.2 had 1,309 fill-rule

@@ -27,10 +27,11 @@ is the signed-off release. It rebuilds the clock network of release 1.2
 everything else. Run 022 is `make signoff` in a clean clone of ebe9ef9 whose
 build folder was a copy of run 020's: synthesis to the second ECO round were
 up to date by content, and the three fill-aware ECO rounds, the fill, the
-sign-off run and the own checks ran (run 022 record). Its sign-off run ended
-in SIGNOFF PASS (29 checks, the locked limits, the kit's density rules and
-the two power goals included), and every own check passed, fill timing
-included. On the record commit 69c6acd `make views` wrote the hand-off views
+sign-off run and the own checks ran. A rebuild of 69c6acd from an empty
+build folder gave the same final database, GDS, DEF and netlist byte for
+byte (run 022 record). Run 022's sign-off run ended in SIGNOFF PASS (29
+checks, the locked limits, the kit's density rules and the two power goals
+included), and every own check passed, fill timing included. On the record commit 69c6acd `make views` wrote the hand-off views
 with their checks passing and `signoff run --release` ended in SIGNOFF PASS.
 `runs/signoff.csv` holds run 022's figures. `signoff/pending` is empty.
 
@@ -96,8 +97,6 @@ Open:
   mean lead (0.566 ns); sign-off hold at the SRAM pins passes
 - no tool here extracts floating fill, so the fill is timed grounded, an
   upper bound
-- run 022's build folder was a copy of run 020's; a rebuild from an empty
-  build folder had not finished when this was written (run 022 record)
 
 The block is flat, so flat timing is the sign-off run's own, and the own
 check `fill-timing` times the layout with its fill.
