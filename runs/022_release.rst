@@ -143,7 +143,8 @@ lower insertion also more than halved the hold buffers.
   threads) rebuilt every stage, and the final database, GDS, DEF, netlist
   and fill list came out byte for byte the same as run 022's, as did every
   stage's database before them (the GDS of the stages before the fill
-  differ only in their time stamps).
+  differ only in their time stamps). Its sign-off run gave SIGNOFF PASS with
+  the same recorded figures, and every own check passed.
 - The kit's extra DRC decks ran on run 022's layout after the sign-off run
   (``signoff run signoff/cce_decks.toml --only drc``, 862 rules with the
   density rules, 5,576 s): no marker, where release 1.2 had 1,309 fill-rule

@@ -29,7 +29,8 @@ build folder was a copy of run 020's: synthesis to the second ECO round were
 up to date by content, and the three fill-aware ECO rounds, the fill, the
 sign-off run and the own checks ran. A rebuild of 69c6acd from an empty
 build folder gave the same final database, GDS, DEF and netlist byte for
-byte (run 022 record). Run 022's sign-off run ended in SIGNOFF PASS (29
+byte, SIGNOFF PASS with the same recorded figures, and every own check
+passing (run 022 record). Run 022's sign-off run ended in SIGNOFF PASS (29
 checks, the locked limits, the kit's density rules and the two power goals
 included), and every own check passed, fill timing included. On the record commit 69c6acd `make views` wrote the hand-off views
 with their checks passing and `signoff run --release` ended in SIGNOFF PASS.
