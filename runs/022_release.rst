@@ -125,12 +125,14 @@ lower insertion also more than halved the hold buffers.
 
 - The held branches do not lead. The tree stage leaves them as built, and
   they arrive at 2.06 to 2.43 ns against a mean of 2.321 ns, where release
-  1.1 held them 0.3 ns or more ahead. Setup is met without that lead, with
+  1.1 held them early by leaving them untrimmed while every other branch
+  was raised to the latest. Setup is met without that lead, with
   the fill grounded too, but the lead was not built by design (review
   finding C1).
 - The XNOR on the worst fill timing path still drives 157 fF at 2.0 ns of
-  slew at slow, under its Liberty limit. Buffering it was left to the
-  repair, which chose the cells around it.
+  slew at slow. No slew limit is broken (the fill timing check and the
+  sign-off run list none), and buffering it was left to the repair, which
+  chose the cells around it.
 - The SRAM clock lead is 0.47 to 0.63 ns at slow (mean 0.566 ns, inside the
   clock report's window of 0.5 to 0.9 ns); ``DTH_1`` and ``SHP_B`` lie under
   0.5 ns. Sign-off hold at the SRAM pins passes.
