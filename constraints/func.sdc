@@ -26,7 +26,21 @@ set data_inputs [get_ports {pix_in_* fb_in_* ring_in_* rst_n ring_rst_n test_mod
 
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
-set_load 0.01 [all_outputs]
+
+# Each output drives about 200 um of Metal3 to Metal5 on the chip and one
+# drive 4 receiver, 0.05 pF at the slow corner.
+set_load 0.05 [get_ports pix_out_*]
+set_load 0.05 [get_ports fb_out_*]
+set_load 0.05 [get_ports ring_out_*]
+set_load 0.05 [get_ports {scan_out* mbist_done mbist_fail}]
+
+# ------------------------------------------------------------------------------
+# Transition limits
+# ------------------------------------------------------------------------------
+# A sixth of the core period on data, and on the clock tree the typical
+# corner's 150 ps at register clock pins scaled to the slow corner.
+set_max_transition 1.2 [current_design]
+set_max_transition -clock_path 0.23 [all_clocks]
 
 # ------------------------------------------------------------------------------
 # Port budgets, counted from the mean clock arrival at the registers

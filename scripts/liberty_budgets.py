@@ -177,14 +177,14 @@ def read_arrivals(path):
 # ------------------------------------------------------------------------------
 PORTS = r"\[get_ports\s+(\{[^}]*\}|\S+?)\]"
 NUMBER = r"(-?[0-9.]+)"
-IGNORED = re.compile(r"(set_driving_cell|set_max_delay|set_false_path|set_timing_derate|set_max_fanout)\s")
+IGNORED = re.compile(r"(set_driving_cell|set_max_delay|set_false_path|set_timing_derate|set_max_fanout|set_max_transition)\s")
 
 
 def read_constraints(path):
-    """Clocks, uncertainties, load, held ports and port delays of one mode's SDC."""
+    """Clocks, uncertainties, loads, held ports and port delays of one mode's SDC."""
     if not os.path.isfile(path):
         raise CheckError(f"missing constraints {path}")
-    found = {"clocks": {}, "setup": {}, "hold": {}, "held": [], "load": None, "delays": []}
+    found = {"clocks": {}, "setup": {}, "hold": {}, "held": [], "loads": [], "delays": []}
     references = {}
     with open(path) as stream:
         text = stream.read().replace("\\\n", " ")
@@ -202,7 +202,9 @@ def read_constraints(path):
         elif match := re.fullmatch(r"set_case_analysis\s+[01]\s+" + PORTS, line):
             found["held"] += match[1].strip("{}").split()
         elif match := re.fullmatch(r"set_load\s+" + NUMBER + r"\s+\[all_outputs\]", line):
-            found["load"] = float(match[1])
+            found["loads"].append((["*"], float(match[1])))
+        elif match := re.fullmatch(r"set_load\s+" + NUMBER + r"\s+" + PORTS, line):
+            found["loads"].append((match[2].strip("{}").split(), float(match[1])))
         elif match := re.fullmatch(r"set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]", line):
             references[match[1]] = match[2]
         elif match := re.fullmatch(r"set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+" + NUMBER
@@ -215,7 +217,7 @@ def read_constraints(path):
             continue
         else:
             raise CheckError(f"{where}: '{line}' is not read by this check")
-    if not found["clocks"] or not found["delays"] or found["load"] is None:
+    if not found["clocks"] or not found["delays"] or not found["loads"]:
         raise CheckError(f"{path}: no clock, port delay or set_load")
     for clock in found["clocks"]:
         if clock not in found["setup"] or clock not in found["hold"]:
@@ -254,6 +256,15 @@ def entries(values, option):
 
 def matching(ports, patterns):
     return sorted(port for port in ports if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns))
+
+
+def port_load(sdc, port):
+    """The last set_load that names the port, as the timer takes it."""
+    load = None
+    for patterns, value in sdc["loads"]:
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+            load = value
+    return load
 
 
 def check(options, lines):
@@ -330,7 +341,11 @@ def check_mode(mode, corner, sdc, models, ports, arrivals, lines):
                                    arcs(pin, clock_ports[0], "hold_rising", templates, 0.0, where))
                 else:
                     # A chip's timer adds the pin's own capacitance to the load
-                    load = float(pin["attrs"].get("capacitance", 0.0)) + sdc["load"]
+                    load = port_load(sdc, port)
+                    if load is None:
+                        errors.append(f"{mode}: no set_load covers {port}")
+                        continue
+                    load += float(pin["attrs"].get("capacitance", 0.0))
                     pick = max if side == "late" else min
                     timed[side] = arcs(pin, clock_ports[0], "rising_edge", templates, load, where, pick)
             if len(timed) != 2:
