@@ -57,8 +57,7 @@ PLACE_INPUTS     = $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl flow/
 REPAIR_INPUTS    = $(STAMPS)/place flow/config.mk flow/place_timing.tcl flow/report_helpers.tcl \
                    flow/rebuffer_chains.tcl constraints/flow.sdc
 CTS_INPUTS       = $(STAMPS)/place_timing flow/config.mk flow/cts.tcl flow/cts_report.tcl \
-                   flow/report_helpers.tcl flow/rebuffer_chains.tcl constraints/flow.sdc \
-                   scripts/clock_held_branches.txt
+                   flow/report_helpers.tcl flow/rebuffer_chains.tcl constraints/flow.sdc
 ROUTE_INPUTS     = $(STAMPS)/cts flow/config.mk flow/fastroute.tcl
 FINISH_INPUTS    = $(STAMPS)/route flow/config.mk
 GRT_INPUTS       = $(STAMPS)/place_timing flow/config.mk flow/fastroute.tcl flow/congestion.tcl
@@ -224,8 +223,7 @@ ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cce/eco
 ECO_THREADS ?= $(NUM_CORES)
 ECO_RUN      = ECO_THREADS=$(ECO_THREADS) $(ORFS) FLOW_VARIANT=eco run
 ECO_INPUTS   = $(STAMPS)/finish flow/config.mk flow/eco_clock.tcl flow/eco.tcl flow/report_helpers.tcl \
-               flow/rebuffer_chains.tcl constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc \
-               scripts/clock_held_branches.txt
+               flow/rebuffer_chains.tcl constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
 .PHONY: eco
 

@@ -126,6 +126,10 @@ export CTS_GATE_GROUP        = 8
 export CTS_GATE_DIAMETER     = 80
 export CTS_GATE_DELAY_CELL   = sg13g2_dlygate4sd1_1
 export CTS_TRIM_SPREAD       = 0.35
+# Tree nets over CTS_TREE_SLEW ns at the slow corner estimate get repeaters,
+# under the constraints' clock-path limit of 0.23 ns by the routed tree's
+# margin.
+export CTS_TREE_SLEW         = 0.19
 # The lead is set at the placement estimate. With the platform's wire values
 # the routed lead came out 0.35 ns larger (run 008); with the fitted values
 # and no long wire in the branch, the estimate is aimed a little under the

@@ -202,6 +202,162 @@ proc clamp {value range} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock tree pins
+# ------------------------------------------------------------------------------
+# Every input pin from the clock ports down to the register and SRAM clock
+# pins, as {iterm kind}. Buffers, delay cells and gates pass the clock on.
+proc tree_pins {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen  [dict create]
+  set nets  [lmap port {clk ring_clk} { [$block findBTerm $port] getNet }]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output ""
+      if {[[$inst getMaster] isBlock]} {
+        set kind sram
+      } elseif {[string match sg13g2_buf_* $master]} {
+        set kind buffer
+        set output X
+      } elseif {[string match sg13g2_dlygate* $master]} {
+        set kind delay
+        set output X
+      } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+        set kind gate
+        set output GCLK
+      } else {
+        set kind register
+      }
+      lappend found [list $iterm $kind]
+      if {$output ne ""} {
+        set next [[$inst findITerm $output] getNet]
+        if {$next ne "NULL"} { lappend nets $next }
+      }
+    }
+  }
+  return $found
+}
+
+# Worst slew at a pin over both edges and every corner loaded; empty when the
+# timer does not know the pin.
+proc pin_slew {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} { return "" }
+  return [get_property $pin slew_max]
+}
+
+# Pin counts, worst slew and pins over the limit, by kind.
+proc tree_slews {limit} {
+  sta::worst_slack_cmd max
+  set found [dict create]
+  foreach item [tree_pins] {
+    lassign $item iterm kind
+    if {![dict exists $found $kind]} { dict set found $kind [list 0 0.0 0 0 ""] }
+    lassign [dict get $found $kind] pins worst over unknown worst_pin
+    set slew [pin_slew $iterm]
+    incr pins
+    if {$slew eq ""} {
+      incr unknown
+    } else {
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      if {$slew > $limit} { incr over }
+    }
+    dict set found $kind [list $pins $worst $over $unknown $worst_pin]
+  }
+  return $found
+}
+
+# ------------------------------------------------------------------------------
+# Repeaters on slow tree nets
+# ------------------------------------------------------------------------------
+# A tree net whose slowest load reads over the limit at the slow corner
+# estimate gets a repeater half way to its far loads, those beyond half the
+# distance to the farthest one. A buffer's repeater is of its own kind; a gate
+# or delay cell gets a drive 8 one. Nets of up to 40 um are left to the leaf
+# splits. Passes repeat until no net is over or nothing changes.
+set ::repeaters 0
+proc repeat_slow_nets {limit passes} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    sta::worst_slack_cmd max
+    set slow [dict create]
+    foreach item [tree_pins] {
+      set iterm [lindex $item 0]
+      set slew  [pin_slew $iterm]
+      if {$slew ne "" && $slew > $limit} { dict set slow [[$iterm getNet] getName] [$iterm getNet] }
+    }
+    set added 0
+    foreach net [dict values $slow] {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      set ports [$net getBTerms]
+      if {$driver eq "" && [llength $ports]} {
+        # A port reaches its first tree buffer across the core, so a drive 16
+        # buffer at the port takes every load.
+        set box [[lindex $ports 0] getBBox]
+        set branch [new_net clknet_repeat_$::repeaters]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        new_buffer clkbuf_repeat_$::repeaters sg13g2_buf_16 [clamp [expr {[$box xCenter] / double($dbu)}] $::core_x] \
+          [clamp [expr {[$box yCenter] / double($dbu)}] $::core_y] $net $branch
+        incr ::repeaters
+        incr added
+        continue
+      }
+      if {$driver eq ""} continue
+      lassign [$driver getAvgXY] found x0 y0
+      set x0 [expr {$x0 / double($dbu)}]
+      set y0 [expr {$y0 / double($dbu)}]
+      set placed {}
+      set reach 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        set reach [expr {max($reach, $distance)}]
+        lappend placed [list $iterm $x $y $distance]
+      }
+      if {$reach <= 40.0} continue
+      set far [lmap item $placed { expr {[lindex $item 3] > $reach / 2.0 ? $item : [continue]} }]
+      set x [expr {([tcl::mathop::+ {*}[lmap item $far { lindex $item 1 }]] / [llength $far] + $x0) / 2.0}]
+      set y [expr {([tcl::mathop::+ {*}[lmap item $far { lindex $item 2 }]] / [llength $far] + $y0) / 2.0}]
+      set master [[[$driver getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master]} { set master sg13g2_buf_8 }
+      set branch [new_net clknet_repeat_$::repeaters]
+      foreach item $far {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $branch
+      }
+      new_buffer clkbuf_repeat_$::repeaters $master [clamp $x $::core_x] [clamp $y $::core_y] $net $branch
+      incr ::repeaters
+      incr added
+    }
+    puts "Slow tree nets given a repeater in pass $pass: $added of [dict size $slow]"
+    if {!$added} break
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Leaf nets across a macro
 # ------------------------------------------------------------------------------
 # A leaf net with sinks above and below one SRAM is routed round the bank, and
@@ -415,6 +571,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 split_over_fanout
 puts "Tree buffers after the slew splits: $split"
 
+# Tree nets above the leaves, at the slow corner estimate with margin for
+# the routed tree.
+set tree_slew_limit $::env(CTS_TREE_SLEW)
+repeat_slow_nets $tree_slew_limit 4
+split_over_fanout
+
 # ------------------------------------------------------------------------------
 # Branch latency trim
 # ------------------------------------------------------------------------------
@@ -571,32 +733,6 @@ puts [format "Clock branches before the trim: %d, mean arrival %.3f to %.3f ns" 
   [dict size $means] $earliest $latest]
 set ::gate_trim [list $earliest $latest]
 
-# ------------------------------------------------------------------------------
-# Branches held early
-# ------------------------------------------------------------------------------
-# Release 1.1 held eight branches early because the paths that they launch
-# lack the setup slack for a later clock, and setup closure still rests on
-# them. The trim leaves them as the tree builds them.
-set ::held_gates {}
-set ::held_registers {}
-set handle [open $::env(PROJECT_ROOT)/scripts/clock_held_branches.txt]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*(gate|register)\s+(\S+)\s*$} $line all kind name]} {
-    if {$kind eq "gate"} { lappend ::held_gates $name } else { lappend ::held_registers $name }
-  }
-}
-close $handle
-
-proc held_branch {name branch} {
-  foreach gate $::held_gates {
-    if {$name eq $gate || [string equal -length [string length ${gate}_c] ${gate}_c $name]} { return 1 }
-  }
-  foreach pin [dict get $branch pins] {
-    if {[lsearch -exact $::held_registers [string range $pin 0 end-4]] >= 0} { return 1 }
-  }
-  return 0
-}
-
 # A branch is trimmed only where its earliest register lies more than
 # CTS_TRIM_SPREAD ahead of the latest register, and only that far.
 proc branch_shortfalls {spread} {
@@ -604,7 +740,6 @@ proc branch_shortfalls {spread} {
   set latest [tcl::mathfunc::max {*}[dict get [register_arrivals slow] clk]]
   set found {}
   dict for {name branch} $::branches {
-    if {[held_branch $name $branch]} continue
     set times [lmap pin [dict get $branch pins] { pin_arrival $pin clk slow }]
     if {![llength $times]} continue
     dict set found $name [expr {$latest - $spread - [tcl::mathfunc::min {*}$times]}]
@@ -801,6 +936,9 @@ dict for {group centre} $centres {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# The ring clock chain and the SRAM branch join the tree here.
+repeat_slow_nets $tree_slew_limit 2
 
 # ------------------------------------------------------------------------------
 # Constraints after the tree

@@ -74,6 +74,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 emit [format "%-34s %d" "tree buffers (clkbuf*, mclk_*)" $tree_cells]
 emit [format "%-34s %d" "largest tree buffer fanout" $fanout_worst]
 
+title "Clock tree slew"
+emit "Worst slew at the input pins of the clock tree, slow corner estimate,"
+emit [format "against the constraints' clock-path limit of %.2f ns." 0.23]
+emit [format "%-10s %7s %9s %6s  %s" kind pins "worst" over "worst pin"]
+set ::tree_slew_over 0
+dict for {kind found} [tree_slews 0.23] {
+  lassign $found pins worst over unknown worst_pin
+  if {$unknown} { utl::error FLW 968 "$unknown $kind pins of the clock tree are unknown to the timer." }
+  emit [format "%-10s %7d %9.3f %6d  %s" $kind $pins $worst $over $worst_pin]
+  incr ::tree_slew_over $over
+}
+emit [format "%-34s %d" "repeaters on slow tree nets" $::repeaters]
+emit [format "%-34s %d" "tree pins over the limit" $::tree_slew_over]
+
 title "Setup by path group, slow corner"
 slack_table slow max
 
@@ -102,6 +116,8 @@ set expected {
   {SRAM clock pin arrival}              {/A_(BIST_)?CLK +[0-9.-]+ +[0-9.-]+$}  32
   {Register clock arrival}              {^(ring_)?clk, (slow|fast) +[0-9]+ }    4
   {Clock tree cells}                    {^largest tree buffer fanout +[0-9]+$}  1
+  {Clock tree slew}                     {^register +[0-9]+ +[0-9.]+ +[0-9]+ }   1
+  {Clock tree slew}                     {^tree pins over the limit +[0-9]+$}    1
   {Setup by path group, slow corner}    {^clk +-?[0-9.]+ }                      1
   {Setup by path group, slow corner}    {^ring_clk +-?[0-9.]+ }                 1
   {Worst clk paths, slow corner}        {slack [(](MET|VIOLATED)[)]$}           3

@@ -158,38 +158,16 @@ set lead_before [macro_lead]
 
 # A branch is trimmed only where its earliest register lies further ahead of
 # the latest register than the spread allows, and only that far. No trim
-# under 0.12 ns goes in, so the targets sit that far inside the bounds of
-# 0.45 ns over the registers outside the held branches and 0.525 ns over
-# every register. The held branches may lie up to the wider spread ahead.
-set spread      0.30
-set held_spread 0.38
-set held_gates     {}
-set held_registers {}
-set handle [open $::env(PROJECT_ROOT)/scripts/clock_held_branches.txt]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*(gate|register)\s+(\S+)\s*$} $line all kind name]} {
-    if {$kind eq "gate"} { lappend held_gates $name } else { lappend held_registers $name }
-  }
-}
-close $handle
-
-proc held_branch {name pins} {
-  foreach gate $::held_gates {
-    if {$name eq $gate || [string equal -length [string length ${gate}_c] ${gate}_c $name]} { return 1 }
-  }
-  foreach pin $pins {
-    if {[lsearch -exact $::held_registers [string range $pin 0 end-4]] >= 0} { return 1 }
-  }
-  return 0
-}
+# under 0.12 ns goes in, so the target sits that far inside the bound of
+# 0.45 ns over every register.
+set spread 0.30
 
 sta::worst_slack_cmd max
 set shortfalls {}
 dict for {name branch} $branches {
   set times [lmap pin [dict get $branch pins] { pin_arrival $pin clk slow }]
   if {![llength $times]} continue
-  set allowed [expr {[held_branch $name [dict get $branch pins]] ? $held_spread : $spread}]
-  dict set shortfalls $name [expr {$before_max - $allowed - [tcl::mathfunc::min {*}$times]}]
+  dict set shortfalls $name [expr {$before_max - $spread - [tcl::mathfunc::min {*}$times]}]
 }
 
 # A trim delays every path that the branch launches by the same amount. In run
