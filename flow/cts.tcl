@@ -938,7 +938,53 @@ detailed_placement
 estimate_parasitics -placement
 
 # The ring clock chain and the SRAM branch join the tree here.
-repeat_slow_nets $tree_slew_limit 2
+repeat_slow_nets $tree_slew_limit 4
+
+# ------------------------------------------------------------------------------
+# SRAM groups balanced
+# ------------------------------------------------------------------------------
+# Repeaters reach the far groups of the branch and not the near ones, which
+# left the groups 0.8 ns apart at the slow corner estimate. Delay cells ahead
+# of each early group's buffer bring it level with the latest group, and the
+# lead is then set at the root for all of them.
+proc group_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  dict for {group centre} $::centres {
+    set times [lmap leaf [lindex $centre 2] { pin_arrival [lindex $leaf 0]/A_CLK clk slow }]
+    dict set found $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $found
+}
+
+set group_cells 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set arrivals [group_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set added 0
+  dict for {group arrival} $arrivals {
+    set chain [delay_chain [expr {$latest - $arrival}]]
+    if {![llength $chain]} continue
+    set buffer [$block findInst mclk_${group}_buf]
+    set input  [[$buffer findITerm A] getNet]
+    lassign [[$buffer findITerm A] getAvgXY] found x y
+    [$buffer findITerm A] disconnect
+    foreach master $chain {
+      set output [new_net mclk_${group}_delay_$group_cells]
+      new_buffer mclk_${group}_delay_$group_cells $master [expr {$x / double($dbu) - 3.0 * $added}] \
+        [expr {$y / double($dbu) - 4.0}] $input $output
+      set input $output
+      incr group_cells
+      incr added
+    }
+    [$buffer findITerm A] connect $input
+  }
+  puts [format "SRAM group balance pass %d: %d cells, latest group %.3f ns" $pass $added $latest]
+  if {!$added} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Constraints after the tree

@@ -25,6 +25,7 @@ foreach scene {slow fast} {
     [expr {$scene eq "slow" ? $::env(MACRO_CLOCK_LEAD) : "-"}]]
 }
 emit [format "%-34s %d" "delay cells at the branch root" $added]
+emit [format "%-34s %d" "delay cells balancing the groups" $::group_cells]
 
 title "Clock branch trim"
 lassign $::gate_trim before_min before_max after_min after_max gates cells
