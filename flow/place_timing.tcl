@@ -6,7 +6,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The fitted wire values of the later stages. With the platform's, this repair
+# saw the long lattice nets about a sixth light (1.27 ns for 1.49 ns on one
+# net), and left them for the tree stage.
+source $::env(LAYER_PARASITICS_FILE)
 
 set_thread_count $::env(PLACE_TIMING_THREADS)
 set_dont_use $::env(DONT_USE_CELLS)
