@@ -54,7 +54,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/layer_rc.tcl flow/outline
                    flow/fastroute.tcl flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl \
                    flow/rows.tcl flow/pdn.tcl flow/taps.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl flow/release_regions.tcl
-REPAIR_INPUTS    = $(STAMPS)/place flow/config.mk flow/place_timing.tcl flow/report_helpers.tcl \
+REPAIR_INPUTS    = $(STAMPS)/place flow/config.mk flow/layer_rc.tcl flow/place_timing.tcl flow/report_helpers.tcl \
                    flow/rebuffer_chains.tcl constraints/flow.sdc
 CTS_INPUTS       = $(STAMPS)/place_timing flow/config.mk flow/cts.tcl flow/cts_report.tcl \
                    flow/report_helpers.tcl flow/rebuffer_chains.tcl constraints/flow.sdc
