@@ -120,21 +120,12 @@ if {$limit eq ""} {
 # ------------------------------------------------------------------------------
 set block [ord::get_db_block]
 
-# Register and SRAM clock pins by database name, and the clk arrival of each
-# register. The database keeps the backslashes of escaped names, so every
-# name below is the database one.
+# Register and SRAM clock pins by database name. The database keeps the
+# backslashes of escaped names, so every name below is the database one.
 set ::clock_pins [dict create]
-set arrivals [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
-  set inst  [$iterm getInst]
-  dict set ::clock_pins [$inst getName]/[[$iterm getMTerm] getName] 1
-  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  set time [vertex_arrival [lindex [$pin vertices] 0] clk $scene]
-  if {$time ne ""} { dict set arrivals [$inst getName] $time }
-}
-if {[dict size $arrivals] != [llength [dict get $found clk]]} {
-  error "[dict size $arrivals] clk registers by name, [llength [dict get $found clk]] in the arrival table"
+  dict set ::clock_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
 }
 
 # Drivers, register leaves and unconnected loads below the given nets. Buffers
@@ -215,111 +206,16 @@ foreach port {clk ring_clk} {
 }
 lassign [walk_clock $port_nets 1] drivers - loads
 
-set copies [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set gate [gate_copy_of $inst]
-  if {$gate ne ""} { dict lappend copies $gate $inst }
-}
-
-# ------------------------------------------------------------------------------
-# Branches held early
-# ------------------------------------------------------------------------------
-# Each line of the list is a clock gate or a register of the one ungated leaf.
-# Names hold backslashes, so lines are matched, never read as Tcl lists.
-set held_file $::env(PROJECT_ROOT)/scripts/clock_held_branches.txt
-if {![file exists $held_file]} { error "Missing held branch list $held_file" }
-set held_gates {}
-set held_leaf  {}
-set handle [open $held_file]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*(#|$)} $line]} continue
-  if {[regexp {^gate\s+(\S+)\s*$} $line -> name]} {
-    lappend held_gates $name
-  } elseif {[regexp {^register\s+(\S+)\s*$} $line -> name]} {
-    lappend held_leaf $name
-  } else {
-    error "Unparsed line in $held_file: $line"
-  }
-}
-close $handle
-if {![llength $held_gates] && ![llength $held_leaf]} { error "No branches in $held_file" }
-
-set failures {}
-set held [dict create]
-set branches {}
-foreach name $held_gates {
-  set gate [$block findInst $name]
-  if {$gate eq "NULL" || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
-    lappend branches [list $name - {} "not found"]
-    lappend failures "held branch $name not found in the database"
-    continue
-  }
-  set gates [list $gate]
-  if {[dict exists $copies $name]} { lappend gates {*}[dict get $copies $name] }
-  set registers {}
-  foreach cell $gates {
-    lassign [walk_clock [list [[$cell findITerm GCLK] getNet]] 0] - below
-    lappend registers {*}$below
-  }
-  if {![llength $registers]} { lappend failures "held branch $name has no registers" }
-  lappend branches [list $name [expr {[llength $gates] - 1}] $registers ""]
-}
-if {[llength $held_leaf]} {
-  set registers {}
-  foreach name $held_leaf {
-    if {[dict exists $arrivals $name]} {
-      lappend registers $name
-    } else {
-      lappend failures "held register $name not found among the clk registers"
-    }
-  }
-  set status [expr {[llength $registers] == [llength $held_leaf] ? "" : "not found in part"}]
-  lappend branches [list "ungated leaf of [llength $held_leaf] listed registers" - $registers $status]
-}
-
-title "Branches held early"
-emit "Registers reached from each held gate and its copies through buffers and"
-emit "delay cells, and their clk arrival (ns)."
-emit [format "%-56s %6s %9s %7s %7s %7s" branch copies registers min mean max]
-foreach branch $branches {
-  lassign $branch name copied registers status
-  if {$status eq "not found"} {
-    emit [format "%-56s %6s %9s %s" $name - - $status]
-    continue
-  }
-  set times {}
-  foreach register $registers {
-    if {![dict exists $arrivals $register]} { error "Held register $register has no clk arrival" }
-    dict set held $register 1
-    lappend times [dict get $arrivals $register]
-  }
-  if {![llength $times]} {
-    emit [format "%-56s %6s %9d %s" $name $copied 0 $status]
-    continue
-  }
-  set times [lsort -real $times]
-  emit [string trimright [format "%-56s %6s %9d %7.3f %7.3f %7.3f %s" $name $copied [llength $times] \
-    [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end] $status]]
-}
-set outside {}
-dict for {register time} $arrivals {
-  if {![dict exists $held $register]} { lappend outside $time }
-}
-set outside [lsort -real $outside]
-emit [format "%-56s %6s %9d" "held registers" "" [dict size $held]]
-emit [format "%-56s %6s %9d" "registers outside the held branches" "" [llength $outside]]
-
 # ------------------------------------------------------------------------------
 # Clock bounds
 # ------------------------------------------------------------------------------
 # The bounds are judged at the slow corner only and stay fixed whatever the
 # tree gives.
+set failures {}
 set times [lsort -real [dict get $found clk]]
 set figures [list \
-  "clk mean register insertion"             [dict get $means clk]                                3.2 \
-  "clk register spread, every register"     [expr {[lindex $times end] - [lindex $times 0]}]     0.525 \
-  "clk register spread, outside held"       [expr {[lindex $outside end] - [lindex $outside 0]}] 0.45]
+  "clk mean register insertion" [dict get $means clk]                            3.2 \
+  "clk register spread"         [expr {[lindex $times end] - [lindex $times 0]}] 0.45]
 
 title "Clock bounds"
 emit "Figures of the clk registers with the SRAMs left out, judged at the slow corner (ns)."
@@ -403,9 +299,7 @@ set expected [list \
   {SRAM clock arrival against the register leaves}  {/A_(BIST_)?CLK +-?[0-9.]+ }  32 \
   {SRAM clock arrival against the register leaves}  {^mean lead +-?[0-9.]+$}      1 \
   {Clock pin slew}                                  {^worst slew }                1 \
-  {Branches held early}                             {^\S.* +(-|[0-9]+) +[0-9-]+( |$)} [llength $branches] \
-  {Branches held early}                             {^registers outside the held branches +[0-9]+$} 1 \
-  {Clock bounds}                                    {^clk .* +[0-9.]+ +[0-9.]+  (over|within|not judged)$} 3 \
+  {Clock bounds}                                    {^clk .* +[0-9.]+ +[0-9.]+  (over|within|not judged)$} 2 \
   {Clock tree cells by kind}                        {^total +[0-9]+$}             1 \
   {Clock tree cells by kind}                        {^drivers on the clock network +[0-9]+$} 1]
 check_sections $expected "Clock report"
