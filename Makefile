@@ -483,21 +483,33 @@ VIEWS_RUN      ?= $(SIGNOFF_RUN)
 views: fill
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_RUN=$(VIEWS_RUN) FLOW_HOME=$(FLOW_HOME) scripts/views.sh $(VIEWS_DATABASE)
 
-# Clock trees of the final layout, one session a corner, on the sign-off
-# run's extracted parasitics.
-CLOCK_CORNERS := slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast
+# Clock trees of the final layout, one session for each mode and corner, on
+# the sign-off run's extracted parasitics. The three modes of a corner run
+# side by side. CLOCK_SDC_DIR points the sessions at other mode constraints.
+CLOCK_CORNERS    := slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast
+CLOCK_MODES      := func shift mbist
+CLOCK_DATABASE   ?= $(FINAL_DATABASE)
+CLOCK_PARASITICS ?= $(SIGNOFF_RUN)/parasitics
+CLOCK_SDC_DIR    ?= constraints
 
 clock-report:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for pair in $(CLOCK_CORNERS); do \
-	  corner=$${pair%%:*}; short=$${pair##*:}; \
-	  CLOCK_CORNER=$$short CLOCK_DATABASE=$(FINAL_DATABASE) CLOCK_SDC=constraints/func.sdc \
-	  CLOCK_SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef CLOCK_REPORT=$(CHECKS_DIR)/clock_$$short.rpt \
-	  PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	    timeout 1800 openroad -no_splash -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock_$$short.log 2>&1 \
-	    || { echo "clock report failed at $$short, see $(CHECKS_DIR)/clock_$$short.log"; status=1; }; \
-	  grep -q "^PASS$$" $(CHECKS_DIR)/clock_$$short.rpt 2>/dev/null || status=1; \
-	  cat $(CHECKS_DIR)/clock_$$short.rpt 2>/dev/null || true; \
+	  corner=$${pair%%:*}; short=$${pair##*:}; sessions=""; \
+	  for mode in $(CLOCK_MODES); do \
+	    name=clock_$${mode}_$$short; rm -f $(CHECKS_DIR)/$$name.rpt; \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$short CLOCK_DATABASE=$(CLOCK_DATABASE) \
+	    CLOCK_SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CLOCK_SPEF=$(CLOCK_PARASITICS)/$$corner.spef \
+	    CLOCK_REPORT=$(CHECKS_DIR)/$$name.rpt PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	      timeout 1800 openroad -no_splash -threads 1 -exit scripts/clock_report.tcl > $(CHECKS_DIR)/$$name.log 2>&1 & \
+	    sessions="$$sessions $$!:$$name"; \
+	  done; \
+	  for session in $$sessions; do \
+	    name=$${session#*:}; \
+	    wait $${session%%:*} || { echo "clock report $$name failed, see $(CHECKS_DIR)/$$name.log"; status=1; }; \
+	    grep -q "^PASS$$" $(CHECKS_DIR)/$$name.rpt 2>/dev/null || status=1; \
+	    cat $(CHECKS_DIR)/$$name.rpt 2>/dev/null || true; \
+	  done; \
 	done; \
 	exit $$status
