@@ -499,26 +499,34 @@ drive 16 trunk buffers at most 150 um apart and drive 4 leaf buffers, whose
 sinks are the gates, the copies and the ungated registers. The registers of
 each leaf net of that tree are driven through a delay cell
 (``sg13g2_dlygate4sd1_1``) that stands in for a gate and a drive 4 leaf
-buffer, so that every register sits behind the same levels. A trim at the
-tree stage raises only branches whose earliest register lies more than
-0.35 ns ahead of the latest one at the placement estimate, and the ECO stage
-trims once more on the extracted layout, raising a branch only where it lies
-more than 0.30 ns ahead of the latest register. The ECO trim of a branch is
-held to the worst setup slack of the paths that the branch launches, less
-0.1 ns, and a branch with less than 0.12 ns to spare is not trimmed. Such
-branches stay early on purpose: the skew costs only hold, which the ECO
-repairs, where a full trim had cost a lattice path 0.36 ns of setup (run
-015). The eight branches that release 1.1 held early in this way (the seven
-gates and the ungated leaf listed in ``scripts/clock_held_branches.txt``)
-are left as the tree builds them, and the ECO raises them only where they
-lie more than 0.38 ns ahead. Leaf nets whose clock pins would exceed 150 ps
-of slew at the typical corner are split and their buffers moved to their
-sinks.
+buffer, so that every register sits behind the same levels. Leaf nets whose
+clock pins would exceed 150 ps of slew at the typical corner are split and
+their buffers moved to their sinks.
 
-At the slow corner the mean register insertion must stay under 3.2 ns, the
-register spread under 0.525 ns over every register and under 0.45 ns over
-the registers outside the eight branches, and the clock report fails
-otherwise.
+Every net of the tree is held to the clock-path transition limit of 0.23 ns
+at the slow corner (section 13.2). The tree builder joins its last trunk
+level to some leaf buffers across more than 1 mm of bare wire, and each
+clock port reaches its first tree buffer across the core. A drive 16 buffer
+therefore stands at each clock port, and every tree net whose slowest load
+reads over 0.19 ns at the slow corner estimate gets a repeater of its
+driver's kind half way to its far loads, in passes until none is over. The
+margin of 0.04 ns covers the difference between the estimate and the routed
+tree.
+
+A trim at the tree stage raises only branches whose earliest register lies
+more than 0.35 ns ahead of the latest one at the placement estimate, and the
+ECO stage trims once more on the extracted layout, raising a branch only
+where it lies more than 0.30 ns ahead of the latest register. The ECO trim
+of a branch is held to the worst setup slack of the paths that the branch
+launches, less 0.1 ns, and a branch with less than 0.12 ns to spare is not
+trimmed. Such branches stay early on purpose: the skew costs only hold,
+which the ECO repairs, where a full trim had cost a lattice path 0.36 ns of
+setup (run 015). No branch is left early by design.
+
+At the slow corner the mean register insertion must stay under 3.2 ns and
+the register spread under 0.45 ns, and the clock report fails otherwise. The
+same report reads the slew at every pin of the tree in every mode and at
+every corner, and fails where one exceeds 0.23 ns.
 
 11. Floorplan
 =============
@@ -646,9 +654,42 @@ Hold timed between ``clk`` and ``ring_clk``     ``func`` and ``mbist`` cut it. `
 ``set_false_path -setup -from scan_en``         Held by case analysis in every mode. Its hold is
                                                 kept
 ``set_max_fanout 8``                            The kit's fanout limit, which repair honours only
-                                                when the constraints set it
+                                                when the constraints set it. The ECO rounds set
+                                                it on top of each mode's constraints
 Scan port delays of 3.6 ns                      Tighter than the 10 ns of ``shift``
 =============================================== ================================================
+
+13.2 Transition limits and output loads
+---------------------------------------
+
+The flow constraints and every mode's constraints set the same transition
+limits and output loads.
+
+============================== =========== ===============================================
+Limit                          Value       Derivation
+============================== =========== ===============================================
+Data transition                1.2 ns      About a sixth of the 7.27 ns period. The
+                                           Liberty tables step from 1.263 ns to 2.507 ns,
+                                           so a slower edge is interpolated over a wide
+                                           step, and the timer computes no crosstalk
+Clock-path transition          0.23 ns     The 150 ps bar at register clock pins at the
+                                           typical corner, times 1.54 (the slow to
+                                           typical ratio of ``sg13g2_buf_4`` output
+                                           transition at one load), so that a pin that
+                                           meets it at the slow corner meets the bar at
+                                           the typical corner
+Output load, every interface   0.05 pF     About 200 um of Metal3 to Metal5 to the
+                                           receiving register (0.16 to 0.21 fF/um,
+                                           times 1.12 at the slow corner, 42 fF) and
+                                           one drive 4 receiver input (4 fF)
+============================== =========== ===============================================
+
+The outputs leave at the east edge (``pix_out_*``, to the panel interface),
+the west edge (``fb_out_*``, to the scaler) and the south edge
+(``ring_out_*``, ``scan_out*``, ``mbist_done`` and ``mbist_fail``). Each
+interface carries its own ``set_load``, so that an integrator can change one
+without the others. The repair after placement, at the tree stage and in the
+ECO rounds aims 20% inside the data limit.
 
 14. Size
 ========

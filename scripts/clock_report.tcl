@@ -371,7 +371,8 @@ set kinds {
   "clock gate, RTL"         "clock gate, copy"        "tree trunk"
   "tree leaf"               "flow leaf clkbuf_side_"  "flow leaf clkbuf_split_"
   "flow leaf clkbuf_slew_"  "trim, tree stage"        "trim, ECO"
-  "SRAM branch"             "SRAM branch delay"       "ring_clk chain"
+  "SRAM branch"             "SRAM branch delay"       "SRAM group delay"
+  "tree repeater"           "ring_clk chain"
 }
 set by_kind [dict create]
 foreach kind $kinds { dict set by_kind $kind {} }
@@ -389,6 +390,10 @@ dict for {name entry} $drivers {
     set kind "trim, ECO"
   } elseif {[string match mclk_delay_* $name]} {
     set kind "SRAM branch delay"
+  } elseif {[regexp {^mclk_[a-z_]+_delay_[0-9]+$} $name]} {
+    set kind "SRAM group delay"
+  } elseif {[string match clkbuf_repeat_* $name]} {
+    set kind "tree repeater"
   } elseif {[string match mclk_* $name]} {
     set kind "SRAM branch"
   } elseif {[string match clkbuf_ring_* $name]} {
