@@ -19,6 +19,30 @@ source $::env(FLOW_DIR)/report_helpers.tcl
 set before [cell_counts]
 
 # ------------------------------------------------------------------------------
+# Port buffers at their ports
+# ------------------------------------------------------------------------------
+# Scan stitching puts each scan output buffer at the chain's last register, up
+# to 2.5 mm from its port, and the repair leaves a port's own net alone, so
+# that net kept a 1.5 ns edge. Every buffer that alone drives or loads a port
+# moves to the port, and the repair below buffers the net behind it.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+detailed_placement
+puts "Port buffers moved to their ports: $moved"
+
+# ------------------------------------------------------------------------------
 # Repair at the placement estimate
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
