@@ -1163,6 +1163,14 @@ puts [format "Macro clock lead after %d changes: %.3f ns" $changed $lead]
 # Results
 # ------------------------------------------------------------------------------
 set ::macro_lead [list $registers $macro_mean $lead $added]
+
+# With the repeaters in, global route stopped during antenna repair with
+# GRT-0183 (heap underflow in maze routing) on a root net of the tree, one of
+# the ten that carry the tree builder's double-spaced rule. Those nets take
+# the default rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
 set ::after_tree [cell_counts]
 source $::env(FLOW_DIR)/cts_report.tcl
 
