@@ -575,21 +575,6 @@ puts "Tree buffers after the slew splits: $split"
 # the routed tree.
 set tree_slew_limit $::env(CTS_TREE_SLEW)
 repeat_slow_nets $tree_slew_limit 4
-
-# The router takes some trunk nets round the SRAM banks: a load 614 um from
-# its driver was reached over 1.8 mm and read 0.53 ns at the global route
-# estimate, against under 0.19 ns at the placement estimate. Each pass routes
-# the design globally, gives the nets slow on that route a repeater, and
-# drops the guides, which the route stage makes again.
-source $::env(FASTROUTE_TCL)
-for {set pass 1} {$pass <= 3} {incr pass} {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-  set before $::repeaters
-  repeat_slow_nets $tree_slew_limit 1
-  foreach net [$block getNets] { $net clearGuides }
-  if {$::repeaters == $before} break
-}
 split_over_fanout
 
 # ------------------------------------------------------------------------------

@@ -150,6 +150,108 @@ proc register_spread {} {
 }
 
 # ------------------------------------------------------------------------------
+# Tree nets with slow edges
+# ------------------------------------------------------------------------------
+# The router takes a tree net whose loads lie across a lattice bank from its
+# driver round the bank through a street (a load 614 um away was reached over
+# 1.8 mm), which the tree stage's estimate does not see. Every tree net above
+# the leaves that reads over 0.21 ns at the slow corner on the extraction gets
+# a repeater of its driver's kind half way to its far loads. Where no straight
+# way up or down between them is free of banks, the repeater stands in the
+# nearest gap beside the banks, so that each half is routed without going
+# round one.
+set banks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend banks [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# The x nearest to x at which a vertical line from y0 to y1 crosses no bank.
+proc free_column {x y0 y1} {
+  set low  [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  set best ""
+  foreach column [concat $x [concat {*}[lmap box $::banks { list [expr {[lindex $box 0] - 10.0}] [expr {[lindex $box 2] + 10.0}] }]]] {
+    set blocked 0
+    foreach box $::banks {
+      lassign $box x0 b0 x1 b1
+      if {$column > $x0 && $column < $x1 && $b1 > $low && $b0 < $high} { set blocked 1 }
+    }
+    if {!$blocked && ($best eq "" || abs($column - $x) < abs($best - $x))} { set best $column }
+  }
+  return $best
+}
+
+set tree_repeaters {}
+sta::worst_slack_cmd max
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads  {}
+  set leaf   0
+  set held   0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} { set held 1 }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      if {[[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"} { set leaf 1 }
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || $leaf || $held || ![llength $loads]} continue
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} continue
+  set worst 0.0
+  foreach iterm $loads {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "NULL" && $pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  }
+  if {$worst <= 0.21} continue
+
+  lassign [$driver getAvgXY] found x0 y0
+  set x0 [expr {$x0 / double($dbu)}]
+  set y0 [expr {$y0 / double($dbu)}]
+  set placed {}
+  set reach 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+    lappend placed [list $iterm $x $y [expr {abs($x - $x0) + abs($y - $y0)}]]
+  }
+  set far [lmap item $placed { expr {[lindex $item 3] > $reach / 2.0 ? $item : [continue]} }]
+  set far_x [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 1 }]] / [llength $far]}]
+  set far_y [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 2 }]] / [llength $far]}]
+  set x [expr {($x0 + $far_x) / 2.0}]
+  set y [expr {($y0 + $far_y) / 2.0}]
+  set column [free_column $x $y0 $far_y]
+  if {$column ne "" && ($column < min($x0, $far_x) || $column > max($x0, $far_x))} { set x $column }
+
+  set index  [llength $tree_repeaters]
+  set branch [odb::dbNet_create $block clknet_repeat_eco_$index]
+  $branch setSigType CLOCK
+  foreach item $far {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $branch
+  }
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_repeat_eco_$index]
+  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $branch
+  lappend tree_repeaters $cell
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  foreach changed [list $net $branch] { est::estimate_parasitic_net [sta::find_net [$changed getName]] }
+  puts [format "Tree net %s: %.3f ns, repeater at %.0f %.0f" [$net getName] $worst $x $y]
+}
+puts "Repeaters on slow tree nets: [llength $tree_repeaters]"
+
+# ------------------------------------------------------------------------------
 # Trim
 # ------------------------------------------------------------------------------
 set means  [branch_means]
@@ -378,7 +480,7 @@ puts "Slow clock leaf nets mended: $slow_leaves"
 # ------------------------------------------------------------------------------
 # Only the new cells move. Every net that gained or lost a pin loses its wire
 # and is routed again in the route session of the ECO.
-set touched [concat $added $moved]
+set touched [concat $tree_repeaters $added $moved]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || $inst in $touched} continue
@@ -414,8 +516,8 @@ foreach cell $touched {
 set means_after [branch_means]
 lassign [register_spread] after_min after_mean after_max
 set lead_after [macro_lead]
-if {$after_max - $after_min > 0.525} {
-  utl::warn FLW 982 [format "Register spread %.3f ns after the trim, over 0.525 ns." [expr {$after_max - $after_min}]]
+if {$after_max - $after_min > 0.45} {
+  utl::warn FLW 982 [format "Register spread %.3f ns after the trim, over 0.45 ns." [expr {$after_max - $after_min}]]
 }
 
 # ------------------------------------------------------------------------------
