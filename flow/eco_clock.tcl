@@ -15,6 +15,16 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 start_report 6_eco_clock.rpt
 
+# The tree stage named the output net of each SRAM group delay cell after
+# the cell, and a timer reads a node of such a net in a SPEF (NAME:10) as a
+# pin of the cell, so the net's wire was lost (STA-1652). Those nets take a
+# name of their own before anything is extracted again.
+foreach inst [$block getInsts] {
+  if {![regexp {^mclk_[a-z_]+_delay_[0-9]+$} [$inst getName]]} continue
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} { $net rename "[$inst getName]_out" }
+}
+
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
