@@ -285,9 +285,11 @@ dict for {name branch} $branches {
 # A trim delays every path that the branch launches by the same amount. In run
 # 014 it took a lattice stage 9 branch 0.36 ns later and left its paths into
 # stage 10 at -0.158 ns. A branch is therefore trimmed at most by its worst
-# launching setup slack less 0.1 ns, and not at all where that leaves under
+# launching setup slack less 0.05 ns, and not at all where that leaves under
 # one buffer's delay. Such a branch stays early, which costs only hold, and the
-# ECO's hold repair follows.
+# ECO's hold repair follows. With 0.1 ns held back, one stage 9 copy stayed
+# 0.18 ns short and alone took the spread over the 0.45 ns bound; the setup
+# repair of the rounds after the trim takes up what is left.
 proc launch_slack {pins} {
   set worst ""
   foreach pin $pins {
@@ -309,9 +311,9 @@ set held_short {}
 dict for {name short} $shortfalls {
   if {$short < 0.12} continue
   set slack [launch_slack [dict get $branches $name pins]]
-  if {$slack ne "" && $short > $slack - 0.1} {
+  if {$slack ne "" && $short > $slack - 0.05} {
     dict set held_short $name [list $short $slack]
-    set short [expr {$slack - 0.1}]
+    set short [expr {$slack - 0.05}]
     if {$short < 0.12} continue
   }
   set head  [dict get $branches $name head]
