@@ -453,10 +453,9 @@ the change, on run 019's tree stage.
        setup WNS and TNS too, at the estimate and at global route.
      - Run 019's candidate table (setup at the tree stage and at global
        route), and release 1.3's sign-off run (run 022, setup +0.268 ns) and
-       fill timing (+0.111 ns with the fill grounded). Open: the held
-       branches do not lead (2.06 to 2.43 ns against a mean of 2.321 ns in
-       run 022), so their lead was not built by design. Setup closes without
-       it once the repair no longer counts on pin swaps (P1).
+       fill timing (+0.111 ns with the fill grounded). The held branches did
+       not lead in release 1.3, and the list was retired in release 1.4
+       (T4), which closes this row.
    * - C2
      - high
      - The ECO trim as it stood raises every branch more than 0.12 ns short
@@ -553,7 +552,8 @@ the change, on run 019's tree stage.
        made the tree 0.17 ns later throughout, while repeaters only where a
        tree load lies over 500 um from its driver took 0.08 ns off the tail
        and 390 cells off the trim (run 019, candidates K and L).
-     - Open. Run 022's clock report gives register clock pin slew only.
+     - Closed by T2 (release 1.4): repeaters at the tree stage and in the
+       first ECO round, and the clock report reads every tree pin.
    * - R6
      - low
      - The SRAM clock lead falls to 0.576 ns at the tree stage (0.686 ns in
@@ -575,3 +575,147 @@ the change, on run 019's tree stage.
        builder's delay buffers.
      - Comment rewritten to what the option does here.
      - ``flow/cts.tcl``.
+
+5. Findings on release 1.3
+==========================
+
+Release 1.3 was read as a tapeout hand-off: its constraints, clock tree,
+output loads and supply figures. Rows T1 to T5 are those findings, each with
+its fix and the run that covers it (run 023 is release 1.4). Rows D2 and D4
+come from the review of the job before it was started, and rows U1 to U5
+were found while the fixes were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 35 30 23
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - No constraint set a data transition limit, so every repair held a
+       net only to the kit's 2.507 ns. In run 022, 456 data nets exceed
+       1.2 ns at the slow corner on the sign-off extraction (949 over
+       0.96 ns), 451 of them behind a drive 1 or 2 cell. The worst path
+       with the fill grounded ran through a drive 1 XNOR (``_49483_``)
+       with a 2.0 ns edge. That XNOR joins two clusters of lattice channel
+       0 arithmetic 420 um apart. One of its input nets spans both
+       clusters wherever it stands, so wirelength gave its place no
+       preference, and global placement left it at the west end. No repair
+       took it up: the path had slack at every estimate, and the net stayed
+       under the 2.0 ns that the repair aims at, in part because the
+       repair after placement used the platform's wire values, which read
+       the net at 1.27 ns where the fitted values give 1.49 ns.
+     - A data transition limit of 1.2 ns (specification, section 13.2) in
+       the flow constraints and in every mode's constraints, so that every
+       repair from placement on holds it. The repair after placement uses
+       the fitted wire values of the later stages.
+     - Data nets over 1.2 ns at the slow corner, run 023: none on the final layout in any mode (10 over 0.96 ns, worst 1.065 ns); none at placement and at the tree stage, one at global route (repaired by the ECO rounds). The
+       sign-off run's electrical check with the limit in every mode.
+   * - T2
+     - high
+     - The slew inside the clock tree was not known. Read at every pin of
+       run 022's tree with a 0.23 ns limit, 34 pins are over at the slow
+       corner (32 trunk buffer inputs, worst 0.673 ns at the ``ring_clk``
+       tree's root behind the ring delay chain), 10 at typical and 6 at
+       fast. The tree builder joins trunk levels across long wires, the
+       ring chain's delay cell drove the root across the core, and the
+       router takes trunk nets that cross a lattice bank vertically round
+       it through a street (a 614 um reach routed as 1.8 mm).
+     - A clock-path limit of 0.23 ns (section 13.2) in every constraint
+       file. At the tree stage a drive 16 buffer stands at each clock port,
+       and every tree net over 0.19 ns at the slow corner estimate gets a
+       repeater half way to its far loads. The first ECO round gives every
+       tree net over 0.21 ns on the extraction a repeater too, in the gap
+       beside the banks where the way up or down crosses one. The clock
+       report reads the slew at every tree pin in every mode and at every
+       corner.
+     - The tree report's slew table and run 023's clock report: no pin over 0.23 ns in any of the nine mode and corner sessions, worst 0.210 ns (a trunk buffer input at the slow corner).
+   * - T3
+     - medium
+     - Every output was timed at 10 fF, one gate and no wire, so the
+       output drivers and budgets were judged as if the chip's wire were
+       free.
+     - A load of 0.05 pF on each output interface (section 13.2), in every
+       constraint file. The views' budget check reads a load for each port
+       and fails on an output that no ``set_load`` covers.
+     - The sign-off port budgets and the views' budget check at that load
+       (run 023), integration notes section 3.2.
+   * - T4
+     - medium
+     - Release 1.3 met setup without the lead of the eight branches held
+       early since release 1.1, yet the tree stage, the ECO trim (0.38 ns)
+       and the clock report still carried the list.
+     - The list is retired. Every branch is trimmed alike (0.35 ns at the
+       tree stage, 0.30 ns in the ECO, still held to its launching slack),
+       and the 0.45 ns spread bound covers every register. This closes C1.
+     - Run 023: setup +0.235 ns (+0.103 ns with the fill grounded) with no held branch, and the clock report's
+       spread 0.423 ns over every register.
+   * - T5
+     - low
+     - Metal1 electromigration under ``VDD`` rose from 0.517 to 0.650 of
+       the allowance while power fell by 17%.
+     - The figure is the share of the allowance, which is 70% of the LEF
+       limit, so its bound is 1.0 and run 022's 0.650 is 46% of the limit.
+       The element is the 0.26 um ``VDD`` pin finger of a tie cell where
+       it crosses the rail (1743.5, 899.6), which the check judges at the
+       finger's width. The rail beside it carries the same 0.118 mA and
+       reads 0.384, and the highest rail current of the block fell from
+       about 0.159 to 0.130 mA. The rail's current is mostly drawn by a
+       line of clock cells led by two drive 16 trunk buffers, not by gate
+       copies. No placement change was made.
+     - Run 022 (element and currents from the sign-off IR scripts with the
+       power limited to subsets) and run 023's ``make ir-em`` (0.388 under ``VDD`` and 0.405 under ``VSS`` on Metal1, again at 0.26 um pin fingers, and 0.550 at worst on any layer).
+   * - D2
+     - high
+     - A limit put only in the mode constraints meets its first repair in
+       the post-route ECO, and the slew count at placement shows nothing.
+     - The limits and loads are in the flow constraints too, and clock
+       tree slew is judged from the tree stage on.
+     - Run 023's data slew counts at placement and global route and the
+       tree slew at the tree stage and global route (run 023 record).
+   * - D4
+     - low
+     - A clock-path limit of 0.25 ns at the slow corner lets a register
+       clock pin reach 152 to 162 ps at typical, over the sign-off's
+       150 ps.
+     - 0.23 ns, derived from the 150 ps bar and the ratio of 1.54
+       (section 13.2).
+     - The clock report at every pin, corner and mode, and the sign-off's
+       clock pin slew (run 023).
+   * - U1
+     - high
+     - Scan stitching puts each scan output buffer at its chain's last
+       register, up to 2.5 mm from the port, and no repair works on a
+       port's own net, so two scan outputs read 1.4 and 1.5 ns at the
+       placement estimate.
+     - Every buffer that alone drives or loads a port is moved to the port
+       before the repair after placement.
+     - Data slew count at placement (run 023): no net over 0.96 ns.
+   * - U2
+     - medium
+     - The repeaters reach the far SRAM groups of the macro clock branch
+       and not the near ones, which left the groups 0.8 ns apart.
+     - Delay cells ahead of each early group's buffer bring the groups
+       level before the lead is set at the root.
+     - The tree report's SRAM pin arrivals and the clock report's SRAM
+       lead (run 023).
+   * - U3
+     - medium
+     - With the repeaters in, global route stopped in antenna repair with
+       GRT-0183 (heap underflow) on a root net of the tree that carried the
+       tree builder's double-spaced rule.
+     - The ten root nets take the default rule.
+     - Run 023's route stage.
+   * - U4
+     - low
+     - With the clock-path limit loaded, OpenSTA's ``report_check_types
+       -max_slew`` lists no clock pin over it (run 022's ``ring_clk`` root
+       at 0.673 ns against 0.23 ns), so a limit check of that kind does not
+       show the tree's edges.
+     - The own clock report judges it at every pin, mode and corner, and
+       ``make signoff`` fails where a pin is over.
+     - The clock report on run 022 (fails) and run 023.

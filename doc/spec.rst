@@ -510,15 +510,20 @@ clock port reaches its first tree buffer across the core. A drive 16 buffer
 therefore stands at each clock port, and every tree net whose slowest load
 reads over 0.19 ns at the slow corner estimate gets a repeater of its
 driver's kind half way to its far loads, in passes until none is over. The
-margin of 0.04 ns covers the difference between the estimate and the routed
-tree.
+router takes a tree net whose loads lie across a lattice bank from its
+driver round the bank through a street, since Metal2 and Metal4 are blocked
+over the SRAMs and Metal5 runs across, and the estimate does not see that.
+The first ECO round therefore reads every tree net above the leaves on the
+extraction and gives each one over 0.21 ns at the slow corner a repeater half
+way to its far loads, standing in the gap beside the banks where the way up
+or down crosses one.
 
 A trim at the tree stage raises only branches whose earliest register lies
 more than 0.35 ns ahead of the latest one at the placement estimate, and the
 ECO stage trims once more on the extracted layout, raising a branch only
 where it lies more than 0.30 ns ahead of the latest register. The ECO trim
 of a branch is held to the worst setup slack of the paths that the branch
-launches, less 0.1 ns, and a branch with less than 0.12 ns to spare is not
+launches, less 0.05 ns, and a branch with less than 0.12 ns to spare is not
 trimmed. Such branches stay early on purpose: the skew costs only hold,
 which the ECO repairs, where a full trim had cost a lattice path 0.36 ns of
 setup (run 015). No branch is left early by design.

@@ -36,6 +36,7 @@ Run   Commit    Stage reached      WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DR
 020   73ad3e9   fill, sign-off     +0.092 (4) 0          +0.101     0         0     1,601,838
 021   a7fe8f1   fill, sign-off (6) +0.052 (4) 0          +0.101     0         0     1,601,838
 022   ebe9ef9   fill, sign-off (7) +0.268 (4) 0          +0.101     0         0     1,601,838
+023   44b0149   fill, sign-off     +0.235 (4) 0          +0.101     0         0     1,601,838
 ===== ========= ================== ========== ========== ========== ========= ===== ============
 
 (1) The global route database measured again with the fitted wire values of
@@ -50,8 +51,8 @@ built at commit 464c306.
 
 (4) Without the fill, which the kit's extractor does not read. With every
 fill piece grounded, the project's own timing of the layout gives +0.118 ns
-in run 018, -0.087 ns in run 020, -0.117 ns in run 021 and +0.111 ns in run
-022.
+in run 018, -0.087 ns in run 020, -0.117 ns in run 021, +0.111 ns in run
+022 and +0.103 ns in run 023.
 
 (5) Candidate J of the clock network candidates, the one built as run 020,
 measured at global route. The other candidates are in its record.
@@ -101,10 +102,13 @@ Records:
   fill timing that keeps it from release.
 - ``022_release.rst``: release 1.3, the cause and fix of run 020's fill
   timing miss, and its figures against releases 1.1 and 1.2.
+- ``023_release.rst``: release 1.4, the transition limits and output loads,
+  the clock tree held to its own slew limit, the retired held branches, and
+  its figures against release 1.3.
 
-``signoff.csv`` holds the figures of the sign-off run of run 022, written by
-``signoff run --record`` in ``make signoff`` and committed as 69c6acd. Run
-018's are in its commit, 14e7cb2.
+``signoff.csv`` holds the figures of the sign-off run of run 023, written by
+``signoff run --record`` in ``make signoff`` and committed with its record.
+Run 022's are in commit 69c6acd, and run 018's in 14e7cb2.
 
 ``layout.png`` is the final layout of run 022, drawn from its GDS by
 ``scripts/layout_picture.py``, as ``make picture`` does.

@@ -21,36 +21,28 @@ the GDS but not drawn.
 
 ## Status
 
-Release 1.3 (run 022, built at commit ebe9ef9, record and views at 69c6acd)
-is the signed-off release. It rebuilds the clock network of release 1.2
-(run 018, commit ab271f0, record and views at 14e7cb2) for power and keeps
-everything else. Run 022 is `make signoff` in a clean clone of ebe9ef9 whose
-build folder was a copy of run 020's: synthesis to the second ECO round were
-up to date by content, and the three fill-aware ECO rounds, the fill, the
-sign-off run and the own checks ran. A rebuild of 69c6acd from an empty
-build folder gave the same final database, GDS, DEF and netlist byte for
-byte, SIGNOFF PASS with the same recorded figures, and every own check
-passing (run 022 record). Run 022's sign-off run ended in SIGNOFF PASS (29
-checks, the locked limits, the kit's density rules and the two power goals
-included), and every own check passed, fill timing included. On the record commit 69c6acd `make views` wrote the hand-off views
-with their checks passing and `signoff run --release` ended in SIGNOFF PASS.
-`runs/signoff.csv` holds run 022's figures. `signoff/pending` is empty.
+Release 1.4 (run 023, built at commit 44b0149, record at the commit that
+adds runs/023_release.rst) is the signed-off release. It adds transition limits and output loads to
+every constraint file and builds the clock tree to its own slew limit, and
+keeps the rest of release 1.3 (run 022, built at ebe9ef9, record and views
+at 69c6acd). Run 023 is `make signoff` in a clean clone, from an empty build
+folder, whose stages were built as the changes landed and found up to date
+by content at the build commit. Its sign-off run ended in SIGNOFF PASS (28 checks, both power goals), and every own check passed, the clock report at every tree pin in nine mode and corner sessions and fill timing (+0.103 ns with the fill grounded) included. `runs/signoff.csv` holds run 023's
+figures. `signoff/pending` is empty.
 
-Every clock gate is copied at each group of up to eight of its registers and
-drives it through a drive 4 leaf buffer, the tree is built from the clock
-ports with drive 16 trunks and drive 4 leaves, the ungated registers sit
-behind a delay cell in a gate's place, and the trims raise only what the
-spread bound needs. Power fell from 135.3 to 112.2 mW, the clock network's
-share from 49.6 to 27.6 mW, and the mean `clk` insertion at the slow corner
-from 3.65 to 2.32 ns. The insertion and the port budgets' reference have
-moved with it, so a chip built to release 1.2's figures must be balanced
-again (integration notes, section 3.1).
-
-Run 020, the first build of this clock network, missed the fill timing check
-by 0.087 ns, because each fill-aware ECO round had repaired its worst path
-by pin swaps whose gain existed only in the round's estimate. Those rounds
-now swap no pins, and run 022 gives +0.111 ns with the fill grounded (run
-022 record, review finding P1).
+Every constraint file now sets a data transition limit of 1.2 ns, a
+clock-path limit of 0.23 ns and 0.05 pF on each output interface
+(specification, section 13.2). Run 022's final layout had 456 data nets over
+1.2 ns at the slow corner and 34 clock tree pins over 0.23 ns; run 023 has
+none over 1.2 ns (worst 1.065 ns) and no tree pin over 0.23 ns in any mode or corner (worst 0.210 ns). A drive 16 buffer stands at each clock port,
+repeaters go on slow tree nets at the tree stage, and the first ECO round
+gives a repeater to any tree net that the router took round a lattice bank.
+The repair after placement uses the fitted wire values of the later stages,
+and every port buffer stands at its port. The eight branches held early
+since release 1.1 are no longer held, and the 0.45 ns spread bound covers
+every register. The `clk` insertion rose from 2.321 to 2.714 ns at the slow
+corner, so a chip built to release 1.3 must be balanced again (integration
+notes, section 3.1).
 
 RTL freeze stands: the RTL is that of commit 11d2a13, and the outline is
 fixed with it (die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um).
@@ -60,42 +52,41 @@ Closed:
 
 - specification, interface, design review table (with the findings on the
   first routed layout, the review of the row order, the findings on the
-  hand-off views of release 1.1 and on the clock network power job), Python
-  reference model and golden case
+  hand-off views of release 1.1, on the clock network power job and on
+  release 1.3), Python reference model and golden case
 - RTL, frozen; testbench of eleven runs with 99.1% line and 97.4% branch
   coverage; mutants 30 of 30 and 20 of 20 in control logic, with
   `mbist_done` checked on its exact edge (5,158)
 - flow from RTL to GDS with wire parasitics fitted to the extraction, a
-  clock network balanced by its structure (gate copies at their registers,
-  drive 16 trunks, drive 4 leaves, ungated registers behind a gate's delay,
-  trims only where the spread bound needs them), an SRAM clock branch built
-  as a small tree of its own, TopMetal1 straps every 31.3 um of each net, a
-  post-route ECO stage in five rounds (clock trim on the extraction held to
-  each branch's launching slack, repair in func, shift and mbist with each
+  data transition limit and output loads in every constraint file, port
+  buffers at their ports, a clock network balanced by its structure (gate
+  copies at their registers, drive 16 trunks, drive 4 leaves, ungated
+  registers behind a gate's delay, trims only where the spread bound needs
+  them) and held to a clock-path slew limit by repeaters, an SRAM clock
+  branch built as a small tree of its own, TopMetal1 straps every 31.3 um
+  of each net, a post-route ECO stage in five rounds (tree repeaters and
+  clock trim on the extraction, repair in func, shift and mbist with each
   mode's constraints, incremental route, then three rounds without pin
-  swaps on the extraction with the fill grounded), and metal and active fill
-  cut as rectangles to the kit's fill rules
-- release 1.3 (run 022): every sign-off check (setup +0.268 ns and hold
-  +0.101 ns in every mode and corner, clock pin slew 94 ps at typical,
-  static IR drop 0.77% at run power, power 112.2 mW with the clock network
-  at 27.6 mW, both under their goals), every own check (scan flush through
+  swaps on the extraction with the fill grounded), and metal and active
+  fill cut as rectangles to the kit's fill rules
+- release 1.4 (run 023): every sign-off check (setup +0.235 ns and hold
+  +0.101 ns in every mode and corner, clock pin slew 105 ps at typical,
+  static IR drop 0.77% at run power, power 116.6 mW with the clock network
+  at 30.2 mW, both under their goals), every own check (scan flush through
   every chain, four-state reset check of the RTL, TopMetal2 spacing, the ten
-  taps, macro drivers, the clock report at every corner, IR drop and
-  electromigration, fill timing at +0.111 ns), the hand-off views with their
-  checks, and `signoff run --release`
+  taps, macro drivers, the clock report with the slew at every tree pin in
+  every mode and corner, IR drop and electromigration, fill timing at
+  +0.103 ns)
 
 Open:
 
-- the eight branches that release 1.1 held early no longer lead (2.06 to
-  2.43 ns against a mean of 2.321 ns at slow). Setup closes without that
-  lead, but it was not built by design at the tree stage (review finding
-  C1)
-- repeaters on the longest clock tree wires (review finding R5): a
-  candidate of run 019 took 2 mW and 390 trim cells more off the tree stage
-  and is not built
-- two SRAMs (`DTH_1`, `SHP_B`) see their clock 0.47 ns ahead of the register
-  mean at slow, under the 0.5 ns that the clock report's window asks of the
-  mean lead (0.566 ns); sign-off hold at the SRAM pins passes
+- the tree stage's trim and repeaters work at the placement estimate, which
+  does not see the routes round the lattice banks, so the first ECO round
+  trims 452 branches (541 cells) and adds five repeaters on the extraction
+- the tree stage names the SRAM group delay nets after their cells; the
+  first ECO round renames them
+- OpenSTA's limit report lists no clock pin over the clock-path limit, so
+  the own clock report is the only check of that limit
 - no tool here extracts floating fill, so the fill is timed grounded, an
   upper bound
 
