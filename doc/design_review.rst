@@ -643,7 +643,9 @@ were found while the fixes were built.
        constraint file. The views' budget check reads a load for each port
        and fails on an output that no ``set_load`` covers.
      - The sign-off port budgets and the views' budget check at that load
-       (run 023), integration notes section 3.2.
+       (run 023), integration notes section 3.2. The budget check fails
+       (60 errors) on ``func`` constraints without the scan and BIST
+       outputs' load.
    * - T4
      - medium
      - Release 1.3 met setup without the lead of the eight branches held

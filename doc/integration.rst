@@ -312,7 +312,8 @@ there is none. The figures below come from the abstract of run 023.
 =========================== ================================================
 Item                        Value
 =========================== ================================================
-Inputs with a diode         5 of 215 (``sg13g2_antennanp`` on the net)
+Inputs with a diode         5 of 215 (``sg13g2_antennanp`` on the net), 111 in
+                            release 1.3, before each input buffer stood at its port
 Input gate area             0.1092 to 2.1762 um2, the largest on ``clk``
 Output diffusion area       0.7068 um2 (``fb_out_data[0]``) to 1.4136 um2 (``scan_out[3]``)
 Gate area on outputs        0 on all 204, each output net holds only its driver

@@ -1,5 +1,5 @@
 Run 023: release 1.4, transition limits, output loads and the tree's own edges
-=============================================================================
+==============================================================================
 
 1. Build
 --------
@@ -14,7 +14,18 @@ constraints), and every own check passed, the clock report at every tree pin
 in nine mode and corner sessions and fill timing (+0.103 ns with the fill
 grounded) included. That clone had no copy of the locked limits beside it,
 so the lock check had nothing to compare. The recorded figures are committed
-with this record.
+with this record (commit 3e6f409).
+
+On that commit ``make views`` wrote the 39 hand-off views in 905 s with the
+constraint, abstract and budget checks passing, and ``signoff run
+--release`` ended in SIGNOFF PASS (30 checks, the lock and the record
+included). The budget check now reads a load for each output from the
+mode's constraints; given ``func`` constraints without the scan and BIST
+outputs' load it failed with 60 errors ("no set_load covers scan_out[0]").
+A repeat of ``make signoff`` in another clean clone of 3e6f409, with a copy
+of this build folder and the locked limits beside it, found every stage up
+to date and ended in SIGNOFF PASS (29 checks, the lock included) with the
+same recorded figures, and every own check passed.
 
 2. Constraints
 --------------

@@ -12,7 +12,7 @@ The block is flat, in IHP SG13G2 at 137.5 MHz (slow corner, 1.08 V, 125 C).
 
 ![Final layout](runs/layout.png)
 
-The final layout of run 022 (release 1.3), 2,256 x 1,444 um, drawn from its
+The final layout of run 023 (release 1.4), 2,256 x 1,444 um, drawn from its
 GDS: the north and south SRAM rows, the lattice cluster of eight banks with channels A and B
 and a 160 um street between the two banks of each row, and the placed cells
 and Metal2 to Metal5 routing of the west zone, the east zone, band S and the
@@ -21,13 +21,16 @@ the GDS but not drawn.
 
 ## Status
 
-Release 1.4 (run 023, built at commit 44b0149, record at the commit that
-adds runs/023_release.rst) is the signed-off release. It adds transition limits and output loads to
+Release 1.4 (run 023, built at commit 44b0149, record and views at 3e6f409)
+is the signed-off release. It adds transition limits and output loads to
 every constraint file and builds the clock tree to its own slew limit, and
 keeps the rest of release 1.3 (run 022, built at ebe9ef9, record and views
 at 69c6acd). Run 023 is `make signoff` in a clean clone, from an empty build
 folder, whose stages were built as the changes landed and found up to date
-by content at the build commit. Its sign-off run ended in SIGNOFF PASS (28 checks, both power goals), and every own check passed, the clock report at every tree pin in nine mode and corner sessions and fill timing (+0.103 ns with the fill grounded) included. `runs/signoff.csv` holds run 023's
+by content at the build commit. Its sign-off run ended in SIGNOFF PASS (28 checks, both power goals), and every own check passed, the clock report at every tree pin in nine mode and corner sessions and fill timing (+0.103 ns with the fill grounded) included. On the record commit
+3e6f409 `make views` wrote the hand-off views with their checks passing, and
+`signoff run --release` ended in SIGNOFF PASS (30 checks, the lock and the
+record included). A repeat of `make signoff` in another clean clone of 3e6f409, with a copy of the build folder and the locked limits beside it, found every stage up to date and ended in SIGNOFF PASS (29 checks, the lock included) with the same figures, and every own check passed. `runs/signoff.csv` holds run 023's
 figures. `signoff/pending` is empty.
 
 Every constraint file now sets a data transition limit of 1.2 ns, a
@@ -95,50 +98,55 @@ check `fill-timing` times the layout with its fill.
 
 ## Targets and results
 
-Release 1.3 is run 022 (built at commit ebe9ef9, record at 69c6acd), and
-release 1.2 is run 018, the sign-off run of commit ab271f0. Runs are
-described in [runs/runs.rst](runs/runs.rst), and run 022's sign-off figures
+Release 1.4 is run 023 (built at commit 44b0149, record at 3e6f409), and
+release 1.3 is run 022 (built at ebe9ef9, record at 69c6acd). Runs are
+described in [runs/runs.rst](runs/runs.rst), and run 023's sign-off figures
 are recorded in [runs/signoff.csv](runs/signoff.csv).
 
-| Target | Specification | Release 1.2 (run 018) | Release 1.3 (run 022) | Source |
+| Target | Specification | Release 1.3 (run 022) | Release 1.4 (run 023) | Source |
 |---|---|---|---|---|
-| Core clock | 7.27 ns, setup at the slow corner in func and mbist | met, +0.223 ns without the fill, +0.118 ns with it grounded | met, +0.268 ns without the fill, +0.111 ns with it grounded | sign-off, `make fill-timing` |
+| Core clock | 7.27 ns, setup at the slow corner in func and mbist | met, +0.268 ns without the fill, +0.111 ns with it grounded | met, +0.235 ns without the fill, +0.103 ns with it grounded | sign-off, `make fill-timing` |
 | Ring clock | 20 ns | met in every mode | met in every mode | sign-off |
-| Hold | met at every corner and mode | met, +0.100 ns | met, +0.101 ns | sign-off, `make fill-timing` |
+| Hold | met at every corner and mode | met, +0.101 ns | met, +0.101 ns | sign-off, `make fill-timing` |
 | Throughput | 137.5 Mpixel/s | 137.55 Mpixel/s | 137.55 Mpixel/s | sign-off goal |
-| Cells | about 31,000, without buffers | 31,006 at synthesis; 49,786 placed | 31,006 at synthesis; 48,970 placed (784 gate copies, 968 hold buffers against 2,222) | sign-off size, `make cells` |
-| Outline | about 1.6:1 at 52% utilization | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um; 63.2% final | the same outline; 61.3% final | sign-off placement, clock report |
-| Signal layers | Metal1 to Metal5 | 4.49 m of wire, 333,118 vias | 4.35 m, 326,187 vias | sign-off routing |
+| Cells | about 31,000, without buffers | 31,006 at synthesis; 48,970 placed | 31,006 at synthesis; 50,427 placed | sign-off size, `make cells` |
+| Outline | about 1.6:1 at 52% utilization | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um; 61.3% final | the same outline; 62.0% final | sign-off placement, clock report |
+| Signal layers | Metal1 to Metal5 | 4.35 m of wire, 326,187 vias | 4.40 m, 337,076 vias | sign-off routing |
 | Routing | no overflow, no violation | overflow 0, violations 0 | overflow 0, violations 0 | flow, sign-off |
-| DRC, LVS | clean | main and density rules clean, LVS clean; extra rules: 1,309 fill-rule markers | main and density rules clean, LVS clean; extra rules: no marker | sign-off, `signoff/cce_decks.toml` |
+| DRC, LVS | clean | main and density rules clean, LVS clean; extra rules: no marker | main and density rules clean, LVS clean; extra rules not run | sign-off, `signoff/cce_decks.toml` |
 | Supply taps | five TopMetal2 taps per rail | five per rail | five per rail | `make taps` |
 | Scan | eight chains within one flip-flop | flushed on the final netlist | flushed on the final netlist | `make scan-flush` |
-| Power | at most 129 mW in the peak-power workload, typical | 135.3 mW | 112.2 mW | sign-off goal |
-| Clock network power | at most 43 mW, same run | 49.6 mW | 27.6 mW | sign-off goal |
-| `clk` mean insertion, slow | at most 3.2 ns | 3.647 ns (typ 2.333, fast 1.614) | 2.321 ns (typ 1.501, fast 1.048) | `make clock-report` |
-| `clk` register spread, slow | at most 0.525 ns; 0.45 ns outside the eight held branches | 0.526 ns; 0.362 ns | 0.475 ns; 0.416 ns | `make clock-report` |
-| Clock tree cells | reported by kind | 3,305 drivers: 104 gates, 1,930 tree buffers (all drive 16), 43 leaf split buffers, 850 trim cells at the tree stage and 340 in the ECO, 34 SRAM branch, 4 ring chain | 3,573 drivers: 104 gates and 784 copies, 888 gate leaf buffers, 266 delay cells and 266 leaf buffers for ungated registers, 559 tree buffers (144 drive 16), 12 leaf split buffers, 658 trim cells at the tree stage and 1 in the ECO, 32 SRAM branch, 3 ring chain | `make clock-report` |
-| SRAM clock | about 0.7 ns ahead of the register leaves | 0.69 ns at slow (0.63 to 0.76) | 0.57 ns at slow (0.47 to 0.63) | `make clock-report` |
-| Clock pin slew | 150 ps at typical | 114 ps | 94 ps | sign-off |
-| Static IR drop | under 2% at 1.25 x peak power (1.6% at peak) | 0.93% at run power | 0.77% at run power; 0.68% (VDD) and 0.96% (VSS) at 1.25 times | sign-off, `make ir-em` |
-| Electromigration | under 70% of the LEF limit at 1.25 x peak | worst 0.517 (VDD, Metal1), 0.646 (VSS, Metal5) | worst 0.650 (VDD, Metal1), 0.574 (VSS, Metal1) | `make ir-em` |
+| Power | at most 129 mW in the peak-power workload, typical | 112.2 mW | 116.6 mW | sign-off goal |
+| Clock network power | at most 43 mW, same run | 27.6 mW | 30.2 mW | sign-off goal |
+| Data transition | at most 1.2 ns (section 13.2) | not constrained; 456 data nets over 1.2 ns at slow | 0 over, worst 1.065 ns at slow | sign-off electrical, run 023 record |
+| Clock tree transition | at most 0.23 ns at every tree pin, every mode and corner | not constrained; 34 pins over at slow (worst 0.673 ns) | 0 over, worst 0.210 ns | `make clock-report` |
+| Output load | 0.05 pF on each output interface | 10 fF on every output | 0.05 pF, budgets met | sign-off budgets, views |
+| `clk` mean insertion, slow | at most 3.2 ns | 2.321 ns (typ 1.501, fast 1.048) | 2.714 ns (typ 1.759, fast 1.225) | `make clock-report` |
+| `clk` register spread, slow | at most 0.45 ns over every register | 0.475 ns; 0.416 ns outside eight held branches | 0.423 ns, no branch held | `make clock-report` |
+| Clock tree cells | reported by kind | 3,573 drivers: 104 gates and 784 copies, 888 gate leaf buffers, 266 delay cells and 266 leaf buffers for ungated registers, 559 tree buffers (144 drive 16), 12 leaf split buffers, 658 trim cells at the tree stage and 1 in the ECO | 3,734 drivers: 104 gates and 777 copies, 881 gate leaf buffers, 266 delay cells and 266 leaf buffers for ungated registers, 582 tree buffers (168 drive 16), 9 leaf split buffers, 44 tree repeaters, 224 trim cells at the tree stage and 541 in the ECO | `make clock-report` |
+| SRAM clock | about 0.7 ns ahead of the register leaves | 0.57 ns at slow (0.47 to 0.63) | 0.65 ns at slow (0.57 to 0.72) | `make clock-report` |
+| Clock pin slew | 150 ps at typical | 94 ps | 105 ps | sign-off |
+| Static IR drop | under 2% at 1.25 x peak power (1.6% at peak) | 0.77% at run power; 0.68% (VDD) and 0.96% (VSS) at 1.25 times | 0.77% at run power; 0.74% (VDD) and 0.96% (VSS) at 1.25 times | sign-off, `make ir-em` |
+| Electromigration | under the allowance (70% of the LEF limit) at 1.25 x peak | worst 0.650 (VDD, Metal1), 0.574 (VSS, Metal1) | worst 0.550 (VSS, Metal5); Metal1 0.388 (VDD), 0.405 (VSS) | `make ir-em` |
 | Memory BIST | passes on the final netlist | passes | passes | sign-off gatesim |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% and 97.4%; 30 of 30 and 20 of 20 | unchanged | sign-off, CI |
 | Sign-off | SIGNOFF PASS | PASS, `--release` PASS, every own check | PASS, `--release` PASS, every own check | sign-off |
 
-The clock network power job was set against release 1.1 (run 017, commit
-108601c). Its targets, from the clock report at the slow corner and the
-sign-off run, are compared below.
+The transition limits, output loads and tree slew of release 1.4 were set
+against release 1.3. Its findings, from the sign-off runs and the clock
+reports, are compared below (design review, section 5).
 
-| Figure | Release 1.1 (run 017) | Target | Release 1.3 (run 022) |
+| Figure | Release 1.3 (run 022, ebe9ef9) | Target | Release 1.4 (run 023, 44b0149) |
 |---|---|---|---|
-| power in the peak-power workload, typical | 135.3 mW | at most 129 mW | 112.2 mW |
-| clock network power, same run | 49.6 mW | at most 43 mW | 27.6 mW |
-| `clk` mean register insertion, slow | 3.65 ns | at most 3.2 ns | 2.321 ns |
-| `clk` register spread, every register | 0.525 ns | at most 0.525 ns | 0.475 ns |
-| the same, outside the eight held branches | not measured | at most 0.45 ns | 0.416 ns |
-| setup and hold, every mode and corner | +0.120 / +0.100 ns | met | +0.268 / +0.101 ns |
-| clock tree cells | 3,468 | reported by kind | 2,917 and 784 gate copies (cell breakdown); 3,573 drivers by kind above |
+| data nets over 1.2 ns, slow, final layout | 456 | none | 0 |
+| clock tree pins over 0.23 ns, every mode and corner | 34 at slow, 10 at typ, 6 at fast | none | 0 |
+| output load in the constraints | 10 fF | 0.05 pF each interface | 0.05 pF each interface |
+| branches held early | 8 | none, or a lead built by design | none |
+| `clk` spread, every register, slow | 0.475 ns | at most 0.45 ns | 0.423 ns |
+| setup, every mode, slow | +0.268 ns (+0.111 ns with fill) | met | +0.235 ns (+0.103 ns with fill) |
+| Metal1 VDD electromigration | 0.650 of the allowance | located, cause found | 0.388 (run 022's figure is a pin finger, run 023 record) |
+| power; clock network | 112.2 mW; 27.6 mW | at most 129 mW; 43 mW | 116.6 mW; 30.2 mW |
+| `clk` mean insertion, slow | 2.321 ns | at most 3.2 ns | 2.714 ns |
 
 ## Documents
 
@@ -193,7 +201,7 @@ at placement, and `signoff run --early` on the placed database.
 | `make check-tm2` | TopMetal2 spacing of the supply grid (5 um beside lines wider than 5 um over 50 um) |
 | `make taps` | the five TopMetal2 taps of each rail, with positions for the top level |
 | `make check-macro-drivers` | every macro input driven by a register without asynchronous reset, or a tie cell |
-| `make clock-report` | clock skew, insertion delay, SRAM clock lead, clock pin slew, the held branches, the clock bounds and clock cells by kind at each corner |
+| `make clock-report` | clock skew, insertion delay, SRAM clock lead, the slew at every pin of the clock tree, the clock bounds and clock cells by kind, in every mode at every corner |
 | `make ir-em` | IR drop and electromigration of each rail at 1.25 times the sign-off run's power |
 | `make fill-timing` | every mode and corner of the final layout on its own extraction with the fill grounded |
 
