@@ -92,6 +92,10 @@ Open:
   the own clock report is the only check of that limit
 - no tool here extracts floating fill, so the fill is timed grounded, an
   upper bound
+- the kit's extra DRC decks (`signoff/cce_decks.toml`) were not run on run
+  023's layout; release 1.3's layout gave no marker
+- release 1.5, a `DITHER` register with static and rounding dither modes
+  made as a functional ECO on release 1.4's layout, is not started
 
 The block is flat, so flat timing is the sign-off run's own, and the own
 check `fill-timing` times the layout with its fill.
