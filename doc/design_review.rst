@@ -582,7 +582,7 @@ the change, on run 019's tree stage.
 Release 1.3 was read as a tapeout hand-off: its constraints, clock tree,
 output loads and supply figures. Rows T1 to T5 are those findings, each with
 its fix and the run that covers it (run 023 is release 1.4). Rows D2 and D4
-come from the review of the job before it was started, and rows U1 to U5
+come from the review of the job before it was started, and rows U1 to U4
 were found while the fixes were built.
 
 .. list-table::

@@ -487,7 +487,9 @@ their own, a small tree with no wire much over 600 um: a buffer at the
 ``clk`` port, a spine buffer half way to the cluster, one buffer for each
 group of four SRAMs (north row, south row, upper and lower lattice rows), one
 for each pair and one beside each SRAM, which drives its ``A_CLK`` and
-``A_BIST_CLK``. Delay cells at the root of the branch set the lead over the
+``A_BIST_CLK``. Delay cells ahead of each early group's buffer first bring
+the four groups level, since the tree's repeaters reach the far groups only.
+Delay cells at the root of the branch then set the lead over the
 mean register arrival to about 0.6 ns at the placement estimate, measured
 again after repair, and the routed lead is 0.7 +/- 0.2 ns at the slow corner.
 
