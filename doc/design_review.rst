@@ -721,3 +721,158 @@ were found while the fixes were built.
      - The own clock report judges it at every pin, mode and corner, and
        ``make signoff`` fails where a pin is over.
      - The clock report on run 022 (fails) and run 023.
+
+6. Findings on the dither mode change, before its patch
+=======================================================
+
+The change planned for release 1.5 (a ``DITHER`` register at 0x06 with
+static and rounding dither modes, made as a functional ECO on release 1.4's
+layout) was worked through against the requirements, the specification, the
+interface document and the RTL of release 1.4, before any patch was written,
+by a reviewer who had no part in it. Layout figures come from run 023's
+sign-off build, read without running a stage. Nothing was simulated, and the
+runs named below do not exist yet. The patch is estimated at about 185 cells
+at synthesis (150 to 240): 40 flip-flops, about 90 cells for the three
+rounding incrementers and their saturation, 35 for the rounding data path and
+about 20 for decode, read and mode logic, with about 52 more in the layout
+(a tie cell for each new flip-flop and about 12 buffers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 35 30 23
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - If the dither stage reads one active register, as the input stage keeps
+       the bypass state, then for a ``sof`` sampled at edge n with no blanking
+       that register changes at edge n+1. The old frame's last 15 pixels then
+       reach the offset adder after it and take the new ``STATIC``, and its
+       last 17 take the new ``ROUND`` at the output select.
+     - Each pixel carries its own two mode bits beside its bypass bit in the
+       output pipeline (``STATIC`` to stage 16, ``ROUND`` to stage 18), set
+       where the input stage sets the bypass bit.
+     - Planned: frames of 1, 2, 17, 18, 19 and 48 pixels with no blanking and
+       ``DITHER`` changed before each ``sof``, against the model.
+   * - E2
+     - high
+     - ``CTRL.BYPASS`` reaches the input stage through its port register, so a
+       write at edge k applies to a ``sof`` at edge n only if k <= n-1. A
+       ``DITHER`` request wired straight from the register into the mode select
+       would apply a write at k = n to that ``sof``.
+     - A port register for the two requests beside the bypass request's, loaded
+       on the same select (a sampled ``sof`` or video stopped), and the two
+       active bits beside the bypass state.
+     - Planned: a run that writes ``DITHER`` at k = n-1 and at k = n for one
+       ``sof``, on the testbench's edge-exact write.
+   * - E3
+     - high
+     - The offset feeds the carry-save tree ahead of edge 17, whose worst
+       endpoint has +0.815 ns of setup in run 023 and a fan-in cone of about
+       1,400 placed cells. Taking that cone from the patched synthesis would
+       replace all of them on the tightest dither path.
+     - The ECO changes the database by hand: one gate on each frame counter
+       bit, on its branch into the offset adder only, with the carried
+       ``STATIC`` bit as the other input. The recursion of edge 18 (+1.049 ns)
+       is not touched. The RTL patch is written as ``(static ? 0 : frame) + x +
+       2y`` so that equivalence maps it gate for gate.
+     - Planned: the ECO's timing (the edge 17 and edge 18 endpoints no more
+       than 0.05 ns below run 023) and equivalence.
+   * - E4
+     - high
+     - A multiplexer ahead of the dithered output register needs a 30-bit stage
+       17 copy of the rounded value, since the tracked value already holds the
+       next pixel by edge 18.
+     - ``ROUND`` reuses the bypass data stages: stage 17 loads the rounded
+       value where it now loads bypass data, the gate enables of stages 17 and
+       18 follow ``bypass or round``, and the output select takes one OR. The
+       recursion and the dithered register are unchanged, and the RTL patch
+       must have exactly this register structure.
+     - Planned: equivalence, and a run with ``ROUND`` at z = 16383, 16376,
+       16375, 8 and 7 (q = 1023, 1023, 1023, 1 and 0).
+   * - E5
+     - medium
+     - The patched synthesis gives plain flip-flops, and the scan replacement
+       runs only before the supply grid exists. The chains hold 643, 643 and
+       six of 642 cells in run 023.
+     - The ECO creates the 40 new flip-flops as scan flip-flops and stitches
+       exactly five into each chain (648, 648 and six of 647), in the ``clk``
+       part after each lockup latch and never at a chain end beside a
+       synchronizer.
+     - Planned: scan flush on the ECO's layout, the chain balance, and the
+       crossings check.
+   * - E6
+     - medium
+     - The leaves of the configuration and input bypass registers already carry
+       seven or eight clock pins, against the fanout limit of 8.
+     - Each new flip-flop joins an ungated leaf within 80 um that has room (the
+       pipeline stages' leaves have three or more). A new leaf, if one is
+       needed, repeats the delay cell and drive 4 buffer so that every register
+       keeps the same levels.
+     - Planned: the clock report (spread, mean, slew at every tree pin) and the
+       fanout check of the sign-off's electrical check.
+   * - E7
+     - medium
+     - The final database holds the metal fill, which the fill script refuses,
+       and removing the filler cells counts as removed start cells under the
+       placement comparison.
+     - The ECO starts from the last repair round's database before the metal
+       fill, which the frozen table names as its start, and lists the filler
+       cells and the new clock sinks under its exceptions with their reasons.
+       The fill is made again after the ECO.
+     - Planned: the ``frozen`` check of the ECO's sign-off.
+   * - E8
+     - medium
+     - An ECO configuration whose design file names the frozen RTL judges
+       ``rtl``, ``bench``, coverage and mutants on the frozen design (the
+       review's D3).
+     - The ECO's configuration includes the locked limits, names a design file
+       for the patched copy that ``make`` writes, and sets ``files.synth`` to
+       the patched synthesis. ``make`` applies the patch before those checks
+       run.
+     - Planned: ``equiv``, ``rtl``, ``design`` and ``bench`` on the ECO's
+       configuration from a clean checkout.
+   * - E9
+     - medium
+     - The release 1.4 testbench never writes 0x06, so with reset values every
+       new multiplexer is transparent, a stuck-at-0 mutant of a carried mode
+       bit survives it, and the model has no ``STATIC`` or ``ROUND``.
+     - The reference model gains both modes for each pixel, and the patched
+       testbench in the ECO's patch carries the runs of E1, E2, E4, E10 and
+       E12, so that the ECO's coverage and mutants judge the new logic.
+     - Planned: coverage and mutants of the ECO's configuration.
+   * - E10
+     - low
+     - The configuration decoder reads 0x06 as zero today and ignores writes.
+       The testbench probes 0x04, 0x05, 0x0F, 0x10, 0x3C, 0x80, 0xFE and 0xFF,
+       so a decode of the low three address bits alone would still pass it.
+     - A full 8-bit compare for reads and writes. The interface document gains
+       the register, the changed read of 0x06, and rows for a ``DITHER`` write
+       that meets a ``sof`` and one that meets video stopped.
+     - Planned: a run that writes 0xFFFF to 0x0E, 0x16, 0x46, 0x86 and 0xFE,
+       reads ``DITHER`` as 0x0000, and reads back each value written to 0x06.
+   * - E11
+     - low
+     - A read of 0x06 sent during the core reset is dropped and sets
+       ``STATUS.LOST``. The specification's reset table has no ``DITHER`` row.
+     - A ``DITHER`` row in the reset table (specification, section 7.1): reset
+       values on ``rst_n``, unchanged on ``ring_rst_n``. The register is reset
+       by the core reset only.
+     - Planned: the core and ring reset runs read 0x06 before, during and in
+       the first cycle after each reset; the four-state check and gate
+       simulation.
+   * - E12
+     - low
+     - Video stopped in mid-line (after x = 801 of a 1,600-pixel line, mid-word
+       in the line store) and a mode change before it resumes: the line store
+       and the edge 18 error must go on exactly as without the change.
+     - Every dither clock gate and the line store write stay independent of
+       ``ROUND``. The specification says that a ``DITHER`` change, unlike
+       bypass, clears no error term.
+     - Planned: a run that stops at x = 801 for 1,100 cycles, toggles ``ROUND``
+       and then ``STATIC``, and resumes, against the model for that line and
+       the next.

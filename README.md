@@ -95,7 +95,10 @@ Open:
 - the kit's extra DRC decks (`signoff/cce_decks.toml`) were not run on run
   023's layout; release 1.3's layout gave no marker
 - release 1.5, a `DITHER` register with static and rounding dither modes
-  made as a functional ECO on release 1.4's layout, is not started
+  made as a functional ECO on release 1.4's layout: the change was reviewed
+  before its patch (design review, section 6, twelve findings and an
+  estimate of about 185 cells), and the patch, its ECO script, sign-off
+  configuration and runs are not started
 
 The block is flat, so flat timing is the sign-off run's own, and the own
 check `fill-timing` times the layout with its fill.
