@@ -15,8 +15,10 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk ring_clk}]
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Functional operation holds test mode, scan shift and memory BIST off.
-set_case_analysis 0 [get_ports {test_mode scan_en mbist_en}]
+# Functional operation holds test mode and scan shift off. mbist_en stays
+# free: it is a synchronous input whose only load is the BIST enable register,
+# and its budget is timed here.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # ------------------------------------------------------------------------------
 # Drivers and loads

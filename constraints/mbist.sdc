@@ -16,10 +16,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk ring_clk}]
 # Mode
 # ------------------------------------------------------------------------------
 # Memory BIST runs in functional clocking with test mode and scan shift off.
+# mbist_en stays free, since a test can end on a single-cycle low, and its
+# only load is the BIST enable register.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-
-# The BIST controller owns the macro ports while mbist_en is high.
-set_case_analysis 1 [get_ports mbist_en]
 
 # ------------------------------------------------------------------------------
 # Drivers and loads

@@ -26,6 +26,7 @@ module cce_ring_node #(
     input  logic        lost_ack
 );
 
+    localparam logic [1:0] OP_READ  = 2'd2;
     localparam logic [1:0] OP_FETCH = 2'd3;
 
     localparam logic [2:0] SLOT_NONE  = 3'd0;
@@ -57,15 +58,20 @@ module cce_ring_node #(
     logic [2:0]  slot;
 
     logic        stage_valid;
-    logic        stage_fetch;
     logic [2:0]  stage_slot;
     logic [15:0] stage_data;
     logic [15:0] fetch_word;
 
+    logic        read_decoded;
+    logic        read_accepted;
+    logic        result_done;
+    logic [2:0]  results_pending;
+    logic [2:0]  results_stale;
     logic        buffer_ready;
     logic [1:0]  buffer_count;
     logic [47:0] buffer_data;
-    logic        fetch_granted;
+    logic        fetch_ready_slot;
+    logic [47:0] fetch_data;
     logic        pop;
 
     logic        lost_ack_synced;
@@ -147,10 +153,8 @@ module cce_ring_node #(
     always_ff @(posedge clk) begin
         if (reset) begin
             stage_valid <= 1'b0;
-            stage_fetch <= 1'b0;
         end else begin
             stage_valid <= word_valid && !consume;
-            stage_fetch <= fetch;
         end
     end
 
@@ -162,9 +166,9 @@ module cce_ring_node #(
     always_comb begin
         case (stage_slot)
             SLOT_READY: fetch_word = {buffer_ready, 15'd0};
-            SLOT_HIGH:  fetch_word = fetch_granted ? buffer_data[47:32] : 16'd0;
-            SLOT_MID:   fetch_word = fetch_granted ? buffer_data[31:16] : 16'd0;
-            SLOT_LOW:   fetch_word = fetch_granted ? buffer_data[15:0] : 16'd0;
+            SLOT_HIGH:  fetch_word = fetch_data[47:32];
+            SLOT_MID:   fetch_word = fetch_data[31:16];
+            SLOT_LOW:   fetch_word = fetch_data[15:0];
             default:    fetch_word = 16'd0;
         endcase
     end
@@ -185,41 +189,54 @@ module cce_ring_node #(
     // Read buffer
     // ------------------------------------------------------------------------
 
-    // Results are not taken while a fetch of this node is inside the node,
-    // so the four fetched words always come from one result.
-    assign result_ready = !fetch && !stage_fetch;
-    assign pop          = result_valid && result_ready;
+    // A read request of this node replaces the earlier result as soon as its
+    // header is decoded, also when the command FIFO refuses it. Results of
+    // earlier requests still on their way are counted and discarded. A request
+    // yields a result once its header and first payload word are in the FIFO.
+    // At most four requests wait in the FIFO, one in the core and one in the
+    // read FIFO, so three bits hold the count.
+    assign read_decoded  = header && header_local && header_op == OP_READ;
+    assign read_accepted = push_attempt && command_ready && !header
+                        && packet_op == OP_READ && payload_count == 3'd0;
+
+    assign result_ready = 1'b1;
+    assign pop          = result_valid;
+    assign result_done  = pop && !result_data[16] && buffer_count == 2'd2;
+
+    assign fetch_ready_slot = stage_valid && stage_slot == SLOT_READY;
 
     always_ff @(posedge clk) begin
         if (side_reset) begin
-            buffer_ready <= 1'b0;
-            buffer_count <= 2'd0;
+            results_pending <= 3'd0;
+            results_stale   <= 3'd0;
+            buffer_ready    <= 1'b0;
+            buffer_count    <= 2'd0;
         end else begin
-            if (stage_valid && stage_slot == SLOT_READY) begin
+            results_pending <= results_pending + 3'(read_accepted) - 3'(result_done);
+
+            if (read_decoded) begin
+                results_stale <= results_pending - 3'(result_done);
+            end else if (result_done && results_stale != 3'd0) begin
+                results_stale <= results_stale - 3'd1;
+            end
+
+            if (read_decoded) begin
+                buffer_ready <= 1'b0;
+            end else if (result_done) begin
+                buffer_ready <= results_stale == 3'd0;
+            end else if (fetch_ready_slot) begin
                 buffer_ready <= 1'b0;
             end
 
             if (pop) begin
                 if (result_data[16]) begin
                     buffer_count <= 2'd1;
-                    buffer_ready <= 1'b0;
                 end else if (buffer_count == 2'd1) begin
                     buffer_count <= 2'd2;
                 end else if (buffer_count == 2'd2) begin
                     buffer_count <= 2'd0;
-                    buffer_ready <= 1'b1;
                 end
             end
-        end
-    end
-
-    // A fetch that found READY delivers its data words even when a core
-    // reset clears the buffer meanwhile.
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            fetch_granted <= 1'b0;
-        end else if (stage_valid && stage_slot == SLOT_READY) begin
-            fetch_granted <= buffer_ready;
         end
     end
 
@@ -232,6 +249,15 @@ module cce_ring_node #(
             end else if (buffer_count == 2'd2) begin
                 buffer_data[15:0] <= result_data[15:0];
             end
+        end
+    end
+
+    // The data words of a fetch come from this copy, taken with its READY
+    // word, so results keep arriving while the fetch passes and a core reset
+    // meanwhile does not cut it.
+    always_ff @(posedge clk) begin
+        if (fetch_ready_slot) begin
+            fetch_data <= buffer_ready ? buffer_data : 48'd0;
         end
     end
 
