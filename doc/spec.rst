@@ -603,8 +603,17 @@ same currents, every grid segment and via must stay under 70% of the
 technology LEF's ``DCCURRENTDENSITY``. TopMetal2 wider than 5 um keeps 5 um of
 spacing where it runs beside other TopMetal2 for over 50 um.
 
-The peak-power workload is 20 lines of random color at one pixel per clock,
-every table read each cycle, and random data on the bus.
+The peak-power run is 20 lines of random per-pixel color at one pixel per
+clock, every bank read each cycle, and random data on the bus. It is the
+testbench's workload run, with power averaged from ``workload_start_ns`` to
+``workload_end_ns`` (the times of the first and last output pixel of the 20
+lines, which the run prints), so the table loading ahead of them is left out. In that run the
+shaper, lattice and tracking macros are read on every pixel, while each
+line-store bank is read on one cycle in eight and written on another
+(section 10). The read energy of the remaining six cycles in eight is
+therefore added to each line-store bank, 6/8 x 49.6 pJ x 137.5 MHz = 5.12 mW,
+where 49.6 pJ is the read energy of ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in
+the kit's typical Liberty at 1.2 V. Both banks add 10.2 mW.
 
 13. Timing budgets
 ==================

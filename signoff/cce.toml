@@ -13,7 +13,7 @@ synth = "$base/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
-# The final layout is the third round of the post-route ECO with its metal and
+# The final layout is the fifth round of the post-route ECO with its metal and
 # active fill. A run on a copy of the results names its folders with
 # -D base=FOLDER -D results=FOLDER.
 [vars]
@@ -38,10 +38,10 @@ sdc  = ["constraints/mbist.sdc"]
 # ------------------------------------------------------------------------------
 # Port drivers, loads and test budgets
 # ------------------------------------------------------------------------------
-# Clock ports are driven by the strongest buffer allowed, data ports by a
-# drive 4 buffer into 10 fF. Scan data has a quarter of the shift period on
-# each side of the tester, and every port keeps its functional budget or more
-# in shift.
+# Clock ports are driven by the strongest buffer allowed and data inputs by a
+# drive 4 buffer. Every output drives the specification's 50 fF. Scan data
+# has a quarter of the shift period on each side of the tester, and every
+# port keeps its functional budget or more in shift.
 [[timing.port]]
 name   = "clk"
 driver = "sg13g2_buf_8"
@@ -76,7 +76,7 @@ output_ns = [0.0, 3.3]
 [[timing.port]]
 name    = "*"
 driver  = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 50
 
 # ------------------------------------------------------------------------------
 # SRAM macros
@@ -91,12 +91,19 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
-# Supply taps
+# Peak-power run and supply taps
 # ------------------------------------------------------------------------------
+# Power is averaged over the workload's 20 lines, not the table loading ahead
+# of them. Each line-store bank is read on one cycle in eight there, so the
+# read energy of the six idle cycles in eight is added to both banks.
+#
 # TopMetal2 tap centres as the floorplan places them, three on the north edge
 # and two on the south edge for each rail. They follow the outline until it is
 # frozen, and the floorplan check fails when they no longer lie on the taps.
 [power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 5.12
 sources.VDD = [["TopMetal2", 399.500, 1428.670], ["TopMetal2", 1151.500, 1428.670], ["TopMetal2", 1903.500, 1428.670], ["TopMetal2", 587.500, 15.290], ["TopMetal2", 1715.500, 15.290]]
 sources.VSS = [["TopMetal2", 352.500, 1432.670], ["TopMetal2", 1104.500, 1432.670], ["TopMetal2", 1856.500, 1432.670], ["TopMetal2", 540.500, 11.290], ["TopMetal2", 1668.500, 11.290]]
 
