@@ -201,6 +201,15 @@ check-macro-drivers: place
 	DRIVER_DATABASE=$(DRIVER_DATABASE) openroad -no_splash -exit scripts/check_macro_drivers.tcl \
 	  | tee $(CHECKS_DIR)/macro_drivers.rpt
 
+# Setup and hold checks of every port in some mode of the sign-off
+# constraints. It runs in CI on the placed design, and on the final layout.
+PORT_DATABASE ?= $(RESULTS)/3_place.odb
+
+.PHONY: port-timing
+
+port-timing: place
+	PORT_TIMING_DIR=$(CHECKS_DIR)/port_timing FLOW_HOME=$(FLOW_HOME) scripts/port_timing.sh $(PORT_DATABASE)
+
 ci:
 	$(MAKE) model-test
 	$(MAKE) test-ir-em
@@ -209,6 +218,7 @@ ci:
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan
 	$(MAKE) place-timing
+	$(MAKE) port-timing
 	$(MAKE) early
 
 # ------------------------------------------------------------------------------
@@ -395,7 +405,7 @@ fill: eco5
 # check fails make signoff.
 FINAL_DATABASE := $(FILL_RESULTS)/6_final.odb
 SIGNOFF_RUN    := $(SIGNOFF_OUT)/cce
-OWN_CHECKS     := scan-flush xcheck check-tm2 taps check-macro-drivers clock-report ir-em fill-timing
+OWN_CHECKS     := scan-flush xcheck check-tm2 taps check-macro-drivers clock-report ir-em fill-timing port-timing
 
 .PHONY: signoff signoff-run own-checks clock-report ir-em
 
@@ -418,7 +428,7 @@ own-checks:
 	  echo "== own check $$check"; \
 	  if $(MAKE) --no-print-directory $$check SCAN_DATABASE=$(FINAL_DATABASE) \
 	       TM2_DATABASE=$(FINAL_DATABASE) TAP_DATABASE=$(FINAL_DATABASE) \
-	       DRIVER_DATABASE=$(FINAL_DATABASE) > $(CHECKS_DIR)/$$check.log 2>&1; then \
+	       DRIVER_DATABASE=$(FINAL_DATABASE) PORT_DATABASE=$(FINAL_DATABASE) > $(CHECKS_DIR)/$$check.log 2>&1; then \
 	    echo "PASS $$check"; \
 	  elif grep -q "^own:$$check " signoff/pending; then \
 	    echo "OPEN $$check (signoff/pending)"; \

@@ -725,17 +725,18 @@ were found while the fixes were built.
 6. Findings on the dither mode change, before its patch
 =======================================================
 
-The change planned for release 1.5 (a ``DITHER`` register at 0x06 with
+A change considered after release 1.4 (a ``DITHER`` register at 0x06 with
 static and rounding dither modes, made as a functional ECO on release 1.4's
 layout) was worked through against the requirements, the specification, the
 interface document and the RTL of release 1.4, before any patch was written,
-by a reviewer who had no part in it. Layout figures come from run 023's
-sign-off build, read without running a stage. Nothing was simulated, and the
-runs named below do not exist yet. The patch is estimated at about 185 cells
-at synthesis (150 to 240): 40 flip-flops, about 90 cells for the three
-rounding incrementers and their saturation, 35 for the rounding data path and
-about 20 for decode, read and mode logic, with about 52 more in the layout
-(a tie cell for each new flip-flop and about 12 buffers).
+by a reviewer who had no part in it. The change was then not built, so the
+tests and runs planned below were never made and the findings stand as a
+record only. Layout figures come from run 023's sign-off build, read without
+running a stage, and nothing was simulated. The patch was estimated at about
+185 cells at synthesis (150 to 240): 40 flip-flops, about 90 cells for the
+three rounding incrementers and their saturation, 35 for the rounding data
+path and about 20 for decode, read and mode logic, with about 52 more in the
+layout (a tie cell for each new flip-flop and about 12 buffers).
 
 .. list-table::
    :header-rows: 1

@@ -173,8 +173,11 @@ hold time included.
 3.3 Test and reset ports
 ------------------------
 
-``test_mode``, ``scan_en`` and ``mbist_en`` are static within a mode and held
-by case analysis, so no model carries an arc for them. In every mode the scan
+``test_mode`` and ``scan_en`` are static within a mode and held by case
+analysis, so no model carries an arc for them. ``mbist_en`` is a synchronous
+input of ``clk``, sampled by the BIST enable register, with 3.6 ns outside in
+``func`` and ``mbist``, whose models carry its setup and hold arcs. ``shift``
+holds it low. In every mode the scan
 inputs count from ``ring_clk`` and the scan outputs from ``clk``, with 3.6 ns
 outside in ``func`` and ``mbist`` and 10 ns in ``shift``, and each mode's
 models carry their arcs. ``rst_n`` and ``ring_rst_n``

@@ -716,8 +716,3 @@ nearest that count, with the throughput unchanged. Each bit adds about 450 to
 1,100 cells, almost all in the nine lattice multipliers. With the pipelined
 RTL of run 003, widths 9, 10 and 11 gave 29,904, 31,011 and 31,460 cells, so
 the width is 10.
-
-The ``DITHER`` change planned for release 1.5 is estimated at about 185
-cells at synthesis (150 to 240), about 0.6% of the logic, with about 52 more
-in the layout for the tie cells of its 40 flip-flops and buffers (Inchworm-CCE
-design review findings, section 6).

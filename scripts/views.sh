@@ -268,17 +268,21 @@ for view in "${views[@]}"; do
 done
 
 # Every model must carry the clock tree arcs of clk, a setup and a hold arc on
-# one input of its mode, a clock-to-output arc on one output, and the
+# the listed inputs of its mode, a clock-to-output arc on one output, and the
 # operating point of its corner.
 declare -A voltage=([slow]=1.08 [typ]=1.2 [fast]=1.32)
 declare -A temperature=([slow]=125 [typ]=25 [fast]=-40)
-declare -A arc_input=([func]=pix_in_valid [shift]="scan_in[0]" [mbist]=pix_in_valid)
+declare -A arc_input=([func]="pix_in_valid mbist_en" [shift]="scan_in[0]" [mbist]="pix_in_valid mbist_en")
 declare -A arc_input_clock=([func]=clk [shift]=ring_clk [mbist]=clk)
 for mode in "${modes[@]}"; do
   for corner in "${corners[@]}"; do
     for lib in "$out/cce_${mode}_$corner.lib" "$out/cce_${mode}_${corner}_min.lib"; do
       awk -v voltage="${voltage[$corner]}" -v temperature="${temperature[$corner]}" \
           -v input="${arc_input[$mode]}" -v input_clock="${arc_input_clock[$mode]}" '
+        BEGIN {
+          count = split(input, list, " ")
+          for (i = 1; i <= count; i++) inputs[list[i]] = 1
+        }
         /^[[:space:]]*nom_voltage[[:space:]]*:/     { nom_voltage = $3 + 0 }
         /^[[:space:]]*nom_temperature[[:space:]]*:/ { nom_temperature = $3 + 0 }
         /^[[:space:]]*pin[[:space:]]*\(/ {
@@ -297,19 +301,25 @@ for mode in "${modes[@]}"; do
           if (arc && depth <= arc_depth) {
             arc = 0
             if (pin == "clk" && type ~ /clock_tree_path/) clock_tree++
-            if (pin == input && related == input_clock && type == "setup_rising") setup++
-            if (pin == input && related == input_clock && type == "hold_rising") hold++
+            if (pin in inputs && related == input_clock && type == "setup_rising") setup[pin]++
+            if (pin in inputs && related == input_clock && type == "hold_rising") hold[pin]++
             if (pin == "pix_out_valid" && related == "clk" && type == "rising_edge") output++
           }
           if (pin != "" && depth <= pin_depth) pin = ""
         }
         END {
           if (!clock_tree) print "no clock tree arc on clk"
-          if (!setup || !hold) print "no setup or hold arc from " input_clock " on " input
+          arcs = 1
+          for (pin in inputs) {
+            if (!setup[pin] || !hold[pin]) {
+              print "no setup or hold arc from " input_clock " on " pin
+              arcs = 0
+            }
+          }
           if (!output) print "no clock-to-output arc from clk on pix_out_valid"
           if (nom_voltage != voltage || nom_temperature != temperature)
             print "operating point " nom_voltage " V " nom_temperature " C"
-          exit !(clock_tree && setup && hold && output && nom_voltage == voltage && nom_temperature == temperature)
+          exit !(clock_tree && arcs && output && nom_voltage == voltage && nom_temperature == temperature)
         }' "$lib" || fail "$lib is not a complete $mode model at the $corner corner"
     done
   done
