@@ -150,7 +150,8 @@ Addr   Name         Access Reset   Contents
 0x00   ID           RO     0xCCE1  block identification
 0x01   CTRL         RW     0x0001  [0] BYPASS: 1 requests the bypass
 0x02   STATUS       see    0x0003  [0] BYPASSED (RO): bypass in force
-                    below          [1] WRITABLE (RO): table accesses are served
+                    below          [1] WRITABLE (RO): bypass in force and engine
+                                   drained (specification, section 4)
                                    [2] DROPPED (W1C): a table access was dropped
                                    [3] LOST (W1C): a ring command was lost
                                    [4] MBIST_DONE (RO), [5] MBIST_FAIL (RO)

@@ -224,13 +224,13 @@ error ``e(x', y-1)`` is taken as zero in each of these cases:
   2,048 or more.
 
 Errors of pixels at *x* of 2,048 or more are not stored. A bypass pixel has
-no error. An engine pixel takes the in-line term as zero when an earlier pixel
-of its line was a bypass pixel, and the previous-line term as zero when the
-previous line held a bypass pixel. This can only happen when the switch is
-taken in mid-line after video stopped (section 4). The rule of the short
-previous line makes the result independent of blanking. From 32 pixels on, the
-errors of the previous line are written back before the current line reads
-them, even with no blanking (section 3.8).
+no error. An engine pixel takes the in-line and the previous-line term as zero
+when an earlier pixel of its line was a bypass pixel, and the previous-line
+term as zero when the previous line held a bypass pixel. This can only happen
+when the switch is taken in mid-line after video stopped (section 4). The rule
+of the short previous line makes the result independent of blanking. From 32
+pixels on, the errors of the previous line are written back before the
+current line reads them, even with no blanking (section 3.8).
 
 3.7 Position and frame counters
 -------------------------------
@@ -245,8 +245,9 @@ not matter, since the next line has *y* = 0. When ``eol`` is missing the line
 simply goes on, and its pixels beyond 2,047 get no stored error.
 
 The frame counter is 2 bits. It is zero after core reset and is incremented at
-each ``sof`` pixel, which already uses the new value. The first frame after
-reset therefore has ``frame`` = 1.
+each ``sof`` pixel, which already uses the new value. A ``sof`` pixel that is
+dropped is not counted. The first frame after reset therefore has
+``frame`` = 1.
 
 3.8 Line store
 --------------
@@ -283,16 +284,19 @@ state at either of these events, in both directions:
 - a pixel with ``pix_in_sof`` high is sampled; that pixel and all after it use
   the new state;
 - the pipeline holds no pixel and no valid pixel has been sampled for 1,024
-  cycles of ``clk`` (video stopped).
+  cycles of ``clk`` (video stopped). A pixel sampled after 1,024 or more
+  cycles with no valid pixel uses the new state, one after 1,023 or fewer the
+  old one.
 
 After core reset both ``CTRL.BYPASS`` and ``STATUS.BYPASSED`` are 1, the
 tables keep their contents, and no pixel is delivered until a pixel with
 ``pix_in_sof`` arrives. Pixels sampled before that are dropped.
 
-Table writes and table reads from the ring are served only while
-``STATUS.WRITABLE`` is 1, which is when the bypass is in force and the last
-engine pixel has passed the tracking table read (edge 13). Register writes are
-always accepted.
+``STATUS.WRITABLE`` is 1 when the bypass is in force and the engine has
+drained. Once the bypass is in force, it rises after edge *n* + 14 of the last
+engine pixel, sampled at edge *n*, or with the bypass if that edge has passed.
+Table writes and table reads from the ring are served while it is 1 and
+``mbist_en`` is low. Register writes are always accepted.
 
 5. Frame-buffer bus
 ===================
