@@ -194,12 +194,14 @@ order.
 
 A reset of either domain empties both clock-crossing FIFOs and cuts a table
 burst in progress. The first access may come in the first cycle after the
-reset port rises. A ring word that arrives before the node has left reset is
-dropped, and after ``ring_rst_n`` the node discards words until it has
-sampled ``ring_in_valid`` low. A pixel sampled within 3 ``clk`` edges of the
-release of ``rst_n`` may be dropped, and no pixel is delivered until one with
-``pix_in_sof`` has been sampled. The frame-buffer bus is unaffected by both
-resets.
+reset port rises. After ``ring_rst_n`` the node discards words until it has
+sampled ``ring_in_valid`` low. After ``rst_n`` rises, a word for the core is
+dropped and sets ``STATUS.LOST`` until the release has crossed to
+``ring_clk`` (at the nominal periods, a word sampled at the first or second
+``ring_clk`` edge after the rise). A pixel sampled within 3 ``clk`` edges of
+the release of ``rst_n`` may be dropped, and no pixel is delivered until one
+with ``pix_in_sof`` has been sampled. The frame-buffer bus is unaffected by
+both resets.
 
 5. Supply
 =========

@@ -371,11 +371,13 @@ Memory BIST                 stopped, restarts after reset  unaffected
 7.2 Ring node after reset
 -------------------------
 
-After ``ring_rst_n`` is released, the node keeps ``ring_out_valid`` low and
-discards every incoming word until it has sampled ``ring_in_valid`` low. It
-then forwards and decodes as usual, taking the next valid word as a header.
-The tail of a packet cut by the reset is therefore neither decoded here nor
-passed on, where the next node would take its first word as a header.
+The node leaves reset at the second ``ring_clk`` edge after ``ring_rst_n``
+rises. It then keeps ``ring_out_valid`` low and discards every incoming word
+until it has sampled ``ring_in_valid`` low, and a low ``ring_in_valid``
+sampled at that second edge counts. After that it forwards and decodes as
+usual, taking the next valid word as a header. The tail of a packet cut by the
+reset is therefore neither decoded here nor passed on, where the next node
+would take its first word as a header.
 
 7.3 Minimum reset length
 ------------------------
@@ -384,11 +386,15 @@ Each reset must be held low for at least 8 cycles of ``ring_clk`` and 24
 cycles of ``clk`` (174.5 ns at the nominal periods), with both clocks running.
 That covers the two synchronizer stages of each domain, the other domain's
 synchronizer on the FIFO sides, one Gray pointer crossing, and the macro
-enables, which are cleared in order. The first access after a reset may come
-in the first cycle after the reset port rises: a ring word is then dropped if
-it arrives before the node has left reset, and a pixel is dropped if it
-arrives within 3 ``clk`` edges of the release. Resets may be asserted alone or
-together in any order.
+enables, which are cleared in order. Resets may be asserted alone or together
+in any order.
+
+The first access after a reset may come in the first cycle after the reset
+port rises. After ``ring_rst_n`` rises, the node discards words as section 7.2
+describes. After ``rst_n`` rises, a word for the core is dropped and sets
+``STATUS.LOST`` until the release has crossed to ``ring_clk`` (at the nominal
+periods, a word sampled at the first or second ``ring_clk`` edge after the
+rise). A pixel sampled within 3 ``clk`` edges of the release may be dropped.
 
 8. Memory BIST
 ==============
@@ -403,13 +409,14 @@ and after ``A_BIST_EN`` changes. Read data is compared at the functional
 capture registers, whose clock gates are opened by the stage valid bit or by
 the BIST read strobe delayed to the capture cycle.
 
-``mbist_done`` rises when the test has ended and stays high while
-``mbist_en`` stays high. ``mbist_fail`` is valid with ``mbist_done`` and is
-high when any macro failed. ``MBIST_FAILS`` holds one bit per macro. Lowering
-``mbist_en`` clears both outputs, and raising it again runs the test again.
-The test overwrites every table, so the tables must be loaded again
-afterwards. While ``mbist_en`` is high no pixel is delivered and table
-accesses from the ring are dropped with ``STATUS.DROPPED`` set.
+``mbist_done`` rises when the test has ended and stays high while ``mbist_en``
+stays high. ``mbist_fail`` is valid with ``mbist_done`` and is high when any
+macro failed. ``MBIST_FAILS`` holds one bit per macro. Both outputs are low
+from the edge after the one that samples ``mbist_en`` low, and raising
+``mbist_en`` again runs the test again. The test overwrites every table, so
+the tables must be loaded again afterwards. While ``mbist_en`` is high no
+pixel is delivered and table accesses from the ring are dropped with
+``STATUS.DROPPED`` set.
 
 8.1 Test length
 ---------------
@@ -696,8 +703,8 @@ Output load, every interface   0.05 pF     About 200 um of Metal3 to Metal5 to t
 ============================== =========== ===============================================
 
 The outputs leave at the east edge (``pix_out_*``, to the panel interface),
-the west edge (``fb_out_*``, to the scaler) and the south edge
-(``ring_out_*``, ``scan_out*``, ``mbist_done`` and ``mbist_fail``). Each
+the west edge (``fb_out_*`` to the scaler, and the test outputs ``scan_out*``,
+``mbist_done`` and ``mbist_fail``) and the south edge (``ring_out_*``). Each
 interface carries its own ``set_load``, so that an integrator can change one
 without the others. The repair after placement, at the tree stage and in the
 ECO rounds aims 20% inside the data limit.
