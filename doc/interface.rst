@@ -101,7 +101,8 @@ Operation               Payload
                         [47:32], [31:16], [15:0]). The entry number increments after each entry and
                         wraps from 255 to 0. An incomplete last entry is dropped.
 2 read request          word 1: [15] space (0 register, 1 table), table number in [11:8], entry or
-                        register address in [7:0]. The result replaces any earlier result.
+                        register address in [7:0]. In a register read, bits [14:8] are ignored.
+                        The result replaces any earlier result.
 3 read fetch            four words, replaced on the way through by: word 1 ``READY`` in [15], [14:0]
                         zero; words 2 to 4 the data bits [47:32], [31:16], [15:0]. With ``READY`` 0
                         the data words are zero. With ``LEN`` below 4 only those words are replaced,
@@ -112,10 +113,18 @@ A register read returns the register in data bits [15:0]. A read of a 32-bit
 table returns the entry in bits [31:0]. All other data bits are zero.
 ``READY`` is 1 once the result of the latest read request has arrived and
 has not yet been fetched, and a fetch with ``READY`` 1 marks the result as
-fetched. A fetch whose header is sampled at least 24 ``ring_clk`` cycles after
-the last word of its read request finds ``READY`` at 1 while the core clock
-runs and neither domain is reset. A table entry or register is written within
-24 ``ring_clk`` cycles after its last word is sampled.
+fetched. A fetch of ``LEN`` 0 leaves the result unfetched. A read request that
+the ring node drops (section 4, ``STATUS.LOST``) also replaces the earlier
+result, so ``READY`` stays 0 until the result of a later request has arrived.
+
+A fetch whose header is sampled at least 24 ``ring_clk`` cycles after the last
+word of its read request finds ``READY`` at 1 while the core clock runs and
+neither domain is reset. A table entry or register is written within 24
+``ring_clk`` cycles after its last word is sampled. These bounds hold at the
+nominal periods. There the core keeps up with writes back to back and with
+one read request every four ``ring_clk`` cycles. Read requests that come
+closer, or bursts at other clock periods, can fill the command FIFO
+(section 5).
 
 3.3 Tables
 ----------
@@ -135,8 +144,8 @@ Number Table     Bits   Contents
 8 - 15 LAT_0 - 7 48     lattice banks, bank *n* at number 8 + *n*
 ====== ========= ====== =========================================
 
-Numbers 6 and 7 are not mapped. A write or read that names them is dropped and
-sets ``STATUS.DROPPED``, and such a read returns zero data.
+Numbers 6 and 7 are not mapped. A write or read that names them is dropped,
+and such a read returns zero data.
 
 4. Registers
 ============
@@ -160,11 +169,16 @@ Addr   Name         Access Reset   Contents
                                    [15:8] LAT_7 to LAT_0 (LAT_n in bit 8 + n)
 ====== ============ ====== ======= =======================================================
 
-W1C bits are cleared by writing 1. ``STATUS.DROPPED`` is set by a table write
-or table read while ``WRITABLE`` is 0, by an unmapped table number, and by any
-table access while ``mbist_en`` is high. ``STATUS.LOST`` is set when the ring
-node drops the words of a command because the command FIFO was full or in
-reset, and by every ``ring_rst_n`` assertion.
+W1C bits are cleared by writing 1. ``STATUS.DROPPED`` is set when a complete
+table entry or a table read is dropped (specification, section 4), and by a
+write or read that names table 6 or 7. A write to a mapped table that
+completes no entry sets nothing.
+
+``STATUS.LOST`` is set when the ring node drops the words of a command because
+the command FIFO was full or in reset. It reads 1 after every ``ring_rst_n``
+assertion. This holds also when ``rst_n`` is asserted meanwhile, as long as
+``rst_n`` falls at least three ``clk`` cycles before ``ring_rst_n`` rises. A
+core reset that starts later can leave it 0.
 
 5. Requests that meet
 =====================
