@@ -224,13 +224,13 @@ error ``e(x', y-1)`` is taken as zero in each of these cases:
   2,048 or more.
 
 Errors of pixels at *x* of 2,048 or more are not stored. A bypass pixel has
-no error. An engine pixel takes the in-line term as zero when an earlier pixel
-of its line was a bypass pixel, and the previous-line term as zero when the
-previous line held a bypass pixel. This can only happen when the switch is
-taken in mid-line after video stopped (section 4). The rule of the short
-previous line makes the result independent of blanking. From 32 pixels on, the
-errors of the previous line are written back before the current line reads
-them, even with no blanking (section 3.8).
+no error. An engine pixel takes the in-line and the previous-line term as zero
+when an earlier pixel of its line was a bypass pixel, and the previous-line
+term as zero when the previous line held a bypass pixel. This can only happen
+when the switch is taken in mid-line after video stopped (section 4). The rule
+of the short previous line makes the result independent of blanking. From 32
+pixels on, the errors of the previous line are written back before the
+current line reads them, even with no blanking (section 3.8).
 
 3.7 Position and frame counters
 -------------------------------
@@ -245,8 +245,9 @@ not matter, since the next line has *y* = 0. When ``eol`` is missing the line
 simply goes on, and its pixels beyond 2,047 get no stored error.
 
 The frame counter is 2 bits. It is zero after core reset and is incremented at
-each ``sof`` pixel, which already uses the new value. The first frame after
-reset therefore has ``frame`` = 1.
+each ``sof`` pixel, which already uses the new value. A ``sof`` pixel that is
+dropped is not counted. The first frame after reset therefore has
+``frame`` = 1.
 
 3.8 Line store
 --------------
@@ -283,16 +284,19 @@ state at either of these events, in both directions:
 - a pixel with ``pix_in_sof`` high is sampled; that pixel and all after it use
   the new state;
 - the pipeline holds no pixel and no valid pixel has been sampled for 1,024
-  cycles of ``clk`` (video stopped).
+  cycles of ``clk`` (video stopped). A pixel sampled after 1,024 or more
+  cycles with no valid pixel uses the new state, one after 1,023 or fewer the
+  old one.
 
 After core reset both ``CTRL.BYPASS`` and ``STATUS.BYPASSED`` are 1, the
 tables keep their contents, and no pixel is delivered until a pixel with
 ``pix_in_sof`` arrives. Pixels sampled before that are dropped.
 
-Table writes and table reads from the ring are served only while
-``STATUS.WRITABLE`` is 1, which is when the bypass is in force and the last
-engine pixel has passed the tracking table read (edge 13). Register writes are
-always accepted.
+``STATUS.WRITABLE`` is 1 when the bypass is in force and the engine has
+drained. Once the bypass is in force, it rises after edge *n* + 14 of the last
+engine pixel, sampled at edge *n*, or with the bypass if that edge has passed.
+Table writes and table reads from the ring are served while it is 1 and
+``mbist_en`` is low. Register writes are always accepted.
 
 5. Frame-buffer bus
 ===================
@@ -367,11 +371,13 @@ Memory BIST                 stopped, restarts after reset  unaffected
 7.2 Ring node after reset
 -------------------------
 
-After ``ring_rst_n`` is released, the node keeps ``ring_out_valid`` low and
-discards every incoming word until it has sampled ``ring_in_valid`` low. It
-then forwards and decodes as usual, taking the next valid word as a header.
-The tail of a packet cut by the reset is therefore neither decoded here nor
-passed on, where the next node would take its first word as a header.
+The node leaves reset at the second ``ring_clk`` edge after ``ring_rst_n``
+rises. It then keeps ``ring_out_valid`` low and discards every incoming word
+until it has sampled ``ring_in_valid`` low, and a low ``ring_in_valid``
+sampled at that second edge counts. After that it forwards and decodes as
+usual, taking the next valid word as a header. The tail of a packet cut by the
+reset is therefore neither decoded here nor passed on, where the next node
+would take its first word as a header.
 
 7.3 Minimum reset length
 ------------------------
@@ -380,11 +386,15 @@ Each reset must be held low for at least 8 cycles of ``ring_clk`` and 24
 cycles of ``clk`` (174.5 ns at the nominal periods), with both clocks running.
 That covers the two synchronizer stages of each domain, the other domain's
 synchronizer on the FIFO sides, one Gray pointer crossing, and the macro
-enables, which are cleared in order. The first access after a reset may come
-in the first cycle after the reset port rises: a ring word is then dropped if
-it arrives before the node has left reset, and a pixel is dropped if it
-arrives within 3 ``clk`` edges of the release. Resets may be asserted alone or
-together in any order.
+enables, which are cleared in order. Resets may be asserted alone or together
+in any order.
+
+The first access after a reset may come in the first cycle after the reset
+port rises. After ``ring_rst_n`` rises, the node discards words as section 7.2
+describes. After ``rst_n`` rises, a word for the core is dropped and sets
+``STATUS.LOST`` until the release has crossed to ``ring_clk`` (at the nominal
+periods, a word sampled at the first or second ``ring_clk`` edge after the
+rise). A pixel sampled within 3 ``clk`` edges of the release may be dropped.
 
 8. Memory BIST
 ==============
@@ -399,13 +409,14 @@ and after ``A_BIST_EN`` changes. Read data is compared at the functional
 capture registers, whose clock gates are opened by the stage valid bit or by
 the BIST read strobe delayed to the capture cycle.
 
-``mbist_done`` rises when the test has ended and stays high while
-``mbist_en`` stays high. ``mbist_fail`` is valid with ``mbist_done`` and is
-high when any macro failed. ``MBIST_FAILS`` holds one bit per macro. Lowering
-``mbist_en`` clears both outputs, and raising it again runs the test again.
-The test overwrites every table, so the tables must be loaded again
-afterwards. While ``mbist_en`` is high no pixel is delivered and table
-accesses from the ring are dropped with ``STATUS.DROPPED`` set.
+``mbist_done`` rises when the test has ended and stays high while ``mbist_en``
+stays high. ``mbist_fail`` is valid with ``mbist_done`` and is high when any
+macro failed. ``MBIST_FAILS`` holds one bit per macro. Both outputs are low
+from the edge after the one that samples ``mbist_en`` low, and raising
+``mbist_en`` again runs the test again. The test overwrites every table, so
+the tables must be loaded again afterwards. While ``mbist_en`` is high no
+pixel is delivered and table accesses from the ring are dropped with
+``STATUS.DROPPED`` set.
 
 8.1 Test length
 ---------------
@@ -701,8 +712,8 @@ Output load, every interface   0.05 pF     About 200 um of Metal3 to Metal5 to t
 ============================== =========== ===============================================
 
 The outputs leave at the east edge (``pix_out_*``, to the panel interface),
-the west edge (``fb_out_*``, to the scaler) and the south edge
-(``ring_out_*``, ``scan_out*``, ``mbist_done`` and ``mbist_fail``). Each
+the west edge (``fb_out_*`` to the scaler, and the test outputs ``scan_out*``,
+``mbist_done`` and ``mbist_fail``) and the south edge (``ring_out_*``). Each
 interface carries its own ``set_load``, so that an integrator can change one
 without the others. The repair after placement, at the tree stage and in the
 ECO rounds aims 20% inside the data limit.
