@@ -116,6 +116,7 @@ has not yet been fetched, and a fetch with ``READY`` 1 marks the result as
 fetched. A fetch of ``LEN`` 0 leaves the result unfetched. A read request that
 the ring node drops (section 4, ``STATUS.LOST``) also replaces the earlier
 result, so ``READY`` stays 0 until the result of a later request has arrived.
+A read request of ``LEN`` 0 replaces it too and yields no result.
 
 A fetch whose header is sampled at least 24 ``ring_clk`` cycles after the last
 word of its read request finds ``READY`` at 1 while the core clock runs and
