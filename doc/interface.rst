@@ -203,6 +203,7 @@ Setting and clearing a W1C bit on one edge   The bit stays set.
 Two read requests before a fetch             The second result replaces the first.
 Fetch before the result has arrived          ``READY`` is 0 and the result stays pending.
 Command while the command FIFO is full       The rest of that command is dropped and ``STATUS.LOST`` is set.
+                                             A read request so dropped leaves ``READY`` at 0 (section 3.2).
 Ring reset during a packet                   The packet is cut. Entries completed before the reset are written
                                              or dropped as a whole, and the tail is discarded by the core.
 Core reset during a packet                   As for the ring reset; the ring node keeps forwarding.

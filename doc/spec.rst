@@ -649,9 +649,11 @@ Crossings                           one ``clk`` period, ``set_max_delay -ignore_
 ------------------------
 
 Sign-off times three modes, each with its own constraints: ``func`` (test
-mode, scan enable and BIST enable held at 0), ``shift`` (test mode and scan
-enable at 1, both clocks at 40 ns on one waveform) and ``mbist`` (BIST enable
-at 1). Every scan chain starts on a ``ring_clk`` register and ends on a
+mode and scan enable held at 0), ``shift`` (test mode and scan enable at 1,
+BIST enable at 0, both clocks at 40 ns on one waveform) and ``mbist`` (test
+mode and scan enable at 0). ``mbist_en`` is a synchronous input whose only
+load is the BIST enable register, so ``func`` and ``mbist`` time it against
+its 3.6 ns budget. Every scan chain starts on a ``ring_clk`` register and ends on a
 ``clk`` register, which the stitching script enforces, so every scan input is
 referred to ``ring_clk`` and every scan output to ``clk`` in all modes.
 

@@ -193,8 +193,8 @@ module cce_ring_node #(
     // header is decoded, also when the command FIFO refuses it. Results of
     // earlier requests still on their way are counted and discarded. A request
     // yields a result once its header and first payload word are in the FIFO.
-    // At most four requests wait in the FIFO, one in the core and one in the
-    // read FIFO, so three bits hold the count.
+    // At most four requests wait in the command FIFO, one is in the core and
+    // two are results in the read FIFO, so three bits hold the count.
     assign read_decoded  = header && header_local && header_op == OP_READ;
     assign read_accepted = push_attempt && command_ready && !header
                         && packet_op == OP_READ && payload_count == 3'd0;
