@@ -39,7 +39,7 @@
     "seconds": 10,
     "plusargs": ["+test=workload", "+test=tables", "+test=ring", "+test=core_reset", "+test=ring_reset",
                  "+test=both_resets", "+test=bypass", "+test=lines", "+test=dark", "+test=mbist",
-                 "+test=golden"]
+                 "+test=golden", "+test=ring_read"]
   },
   "spec": "doc/spec.rst",
   "model": "model/cce_model.py",

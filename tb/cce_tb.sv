@@ -1942,6 +1942,367 @@ module cce_tb;
   endtask
 
   // ==========================================================================
+  // Run: ring_read
+  // ==========================================================================
+
+  localparam int LOSS_NONE     = 0;
+  localparam int LOSS_POSSIBLE = 1;
+  localparam int LOSS_CERTAIN  = 2;
+  localparam int READ_BANK     = TABLE_LAT_0 + 5;
+  localparam int READ_TARGETS  = 11;
+
+  typedef struct {
+    bit          fetch;
+    longint      position;
+    logic [47:0] result;
+    string       source;
+    int          loss;
+  } read_item_t;
+
+  read_item_t read_items [$];
+  longint     read_position;
+  int         read_errors;
+  string      read_message;
+  bit         read_loss_seen;
+  int         sweep_failures;
+  string      sweep_values;
+  string      sweep_first;
+
+  // Positions count words from the start of a sequence, so they are sampling
+  // edges as long as the whole sequence is queued at once.
+  task automatic begin_sequence();
+    run(DO_RING_DRAIN);
+    run(DO_RING_CYCLES, 4);
+    fetch_results.delete();
+    read_items.delete();
+    read_position = 0;
+  endtask
+
+  task automatic queue_gap(int cycles);
+    ring_gap(cycles);
+    read_position += cycles;
+  endtask
+
+  task automatic queue_request(bit table_space, int number, int address, int loss = LOSS_NONE);
+    read_item_t item;
+    send_packet(NODE_ID, OP_READ_REQUEST, '{{table_space, 3'b000, 4'(number), 8'(address)}});
+    item.fetch    = 0;
+    item.position = read_position + 1;
+    item.loss     = loss;
+    if (table_space) begin
+      item.result = table_value[number][address];
+      item.source = $sformatf("%s entry %0d", table_name(number), address);
+      if (!table_known[number][address])
+        stimulus_error($sformatf("%s is read before it was loaded", item.source));
+    end else begin
+      item.result = 48'h0000_0000_CCE1;
+      item.source = "ID";
+      if (address != REG_ID)
+        stimulus_error("a read sequence reads a register other than ID");
+    end
+    read_items.push_back(item);
+    read_position += 2;
+  endtask
+
+  // Targets whose results differ in every word they use
+  task automatic queue_target(int target);
+    if (target == 0)
+      queue_request(0, 0, REG_ID);
+    else if (target <= 2)
+      queue_request(1, TABLE_SHP_R, target);
+    else
+      queue_request(1, READ_BANK, target - 3);
+  endtask
+
+  task automatic queue_fetch();
+    read_item_t item;
+    word_list_t payload;
+    repeat (4)
+      payload.push_back(16'(random_word()));
+    send_packet(NODE_ID, OP_READ_FETCH, payload);
+    item.fetch    = 1;
+    item.position = read_position;
+    read_items.push_back(item);
+    read_position += 5;
+  endtask
+
+  task automatic queue_foreign();
+    word_list_t payload;
+    int         node;
+    node = (NODE_ID + random_range(1, 15)) % 16;
+    repeat (random_range(0, 6))
+      payload.push_back(16'(random_word()));
+    send_packet(node, random_range(0, 3), payload);
+    read_position += 1 + payload.size();
+  endtask
+
+  function automatic void read_error(string message);
+    read_errors++;
+    if (read_errors == 1)
+      read_message = message;
+  endfunction
+
+  // A fetch with READY 1 must carry the latest request's result, and one
+  // whose header comes 24 or more cycles after that request must find it.
+  function automatic void judge_sequence();
+    fetch_result_t result;
+    bit            requested;
+    bit            pending;
+    logic [47:0]   latest;
+    string         source;
+    longint        last_word;
+    int            loss;
+    int            index;
+    longint        delay;
+    string         where;
+    string         message;
+
+    requested    = 0;
+    pending      = 0;
+    latest       = '0;
+    source       = "";
+    last_word    = 0;
+    loss         = LOSS_NONE;
+    index        = 0;
+    read_errors  = 0;
+    read_message = "";
+
+    foreach (read_items[i]) begin
+      if (!read_items[i].fetch) begin
+        requested = 1;
+        latest    = read_items[i].result;
+        source    = read_items[i].source;
+        last_word = read_items[i].position;
+        loss      = read_items[i].loss;
+        pending   = loss != LOSS_CERTAIN;
+      end else if (index >= fetch_results.size()) begin
+        read_error($sformatf("%0d fetches were sent and %0d came back", index + 1, fetch_results.size()));
+        break;
+      end else begin
+        result = fetch_results[index];
+        index++;
+        delay = read_items[i].position - last_word;
+        where = requested ? $sformatf("header %0d cycles after the read request of %s", delay, source)
+                          : "before any read request of the sequence";
+        message = "";
+        if (result.words != 4)
+          message = $sformatf("%0d words came back", result.words);
+        else if (result.ready && !pending)
+          message = $sformatf("READY 1 with %012h while no result is due", result.data);
+        else if (result.ready && result.data !== latest)
+          message = $sformatf("READY 1 with %012h, expected %012h", result.data, latest);
+        else if (!result.ready && pending && delay >= 24 && loss == LOSS_NONE)
+          message = "READY 0";
+        if (message != "")
+          read_error($sformatf("fetch %0d (%s): %s", index, where, message));
+
+        if (result.ready)
+          pending = 0;
+        else if (pending && delay >= 24 && loss == LOSS_POSSIBLE) begin
+          pending        = 0;
+          read_loss_seen = 1;
+        end
+      end
+    end
+    if (index < fetch_results.size())
+      read_error($sformatf("%0d fetches were sent and %0d came back", index, fetch_results.size()));
+  endfunction
+
+  task automatic settle_sequence();
+    run(DO_RING_DRAIN);
+    run(DO_RING_CYCLES, 4);
+    judge_sequence();
+  endtask
+
+  task automatic check_sequence(string what);
+    settle_sequence();
+    if (read_errors > 1)
+      fail($sformatf("%s: %s, and %0d more errors", what, read_message, read_errors - 1));
+    else if (read_errors == 1)
+      fail($sformatf("%s: %s", what, read_message));
+  endtask
+
+  // Sweeps report once, with the steps that failed
+  function automatic void sweep_note(int step);
+    if (read_errors == 0)
+      return;
+    if (sweep_failures == 0)
+      sweep_first = $sformatf("at %0d: %s", step, read_message);
+    sweep_failures++;
+    sweep_values = {sweep_values, $sformatf(" %0d", step)};
+  endfunction
+
+  function automatic void sweep_report(string what, int steps);
+    if (sweep_failures > 0)
+      fail($sformatf("%s: %0d of %0d steps fail (%s ), first %s", what, sweep_failures, steps, sweep_values,
+                     sweep_first));
+    sweep_failures = 0;
+    sweep_values   = "";
+    sweep_first    = "";
+  endfunction
+
+  // A drop that explains READY 0 must have set LOST
+  task automatic check_losses(string what);
+    if (read_loss_seen) begin
+      run(DO_READ, 0, 0, REG_STATUS);
+      if (!op_data[STATUS_LOST])
+        fail($sformatf("%s: READY 0 24 or more cycles after the last read request, and STATUS.LOST is 0", what));
+    end
+    run(DO_CLEAR_FLAGS);
+    read_loss_seen = 0;
+  endtask
+
+  // Two requests, then fetches 1 to 32 cycles after the second. Requests
+  // less than four cycles apart may fill the command FIFO.
+  task automatic sweep_second_request(int spacing);
+    read_loss_seen = 0;
+    for (int delay = 1; delay <= 32; delay++) begin
+      begin_sequence();
+      queue_request(1, TABLE_SHP_R, 1);
+      queue_gap(spacing);
+      queue_request(1, TABLE_SHP_R, 2, (spacing < 2) ? LOSS_POSSIBLE : LOSS_NONE);
+      queue_gap(delay - 1);
+      queue_fetch();
+      queue_gap((delay < 25) ? 25 - delay : 0);
+      queue_fetch();
+      queue_gap(30);
+      queue_fetch();
+      settle_sequence();
+      sweep_note(delay);
+    end
+    sweep_report($sformatf("fetch 1 to 32 cycles after the second of two read requests %0d cycles apart", spacing), 32);
+    if (spacing < 2)
+      check_losses("second read request right behind the first");
+  endtask
+
+  // Read request, then fetches with a fixed gap for 200 cycles
+  task automatic fetch_train(int target, int gap, string what);
+    begin_sequence();
+    queue_target(target);
+    queue_gap(gap);
+    while (read_position < 200) begin
+      queue_fetch();
+      queue_gap(gap);
+    end
+    queue_gap(30);
+    queue_fetch();
+    check_sequence(what);
+  endtask
+
+  task automatic test_ring_read();
+    entry_list_t shaper_entries;
+    entry_list_t bank_entries;
+    int          bursts [2];
+    int          target;
+    longint      next_request;
+
+    start_run();
+
+    // Entries with a different value in every word
+    shaper_entries = '{48'h0000_1111_2222, 48'h0000_3333_4444};
+    send_packet(NODE_ID, OP_TABLE_WRITE, entry_words(TABLE_SHP_R, 1, shaper_entries, 0));
+    shadow_write(TABLE_SHP_R, 1, shaper_entries);
+    for (int i = 0; i < 16; i++)
+      bank_entries.push_back({16'(random_word()), 16'(random_word()), 16'(random_word())});
+    send_packet(NODE_ID, OP_TABLE_WRITE, entry_words(READ_BANK, 0, bank_entries, 0));
+    shadow_write(READ_BANK, 0, bank_entries);
+    run(DO_LANDED);
+
+    // Second request after the first has been answered
+    sweep_second_request(30);
+
+    // Fetches back to back and one cycle apart
+    fetch_train(0, 0, "fetches back to back after a read of ID");
+    fetch_train(0, 1, "fetches one cycle apart after a read of ID");
+    fetch_train(4, 0, "fetches back to back after a lattice read");
+
+    // Read requests back to back may fill the command FIFO
+    bursts = '{8, 12};
+    foreach (bursts[b]) begin
+      read_loss_seen = 0;
+      begin_sequence();
+      for (int i = 0; i < bursts[b]; i++)
+        queue_request(1, READ_BANK, i, LOSS_POSSIBLE);
+      queue_gap(29);
+      queue_fetch();
+      queue_gap(30);
+      queue_fetch();
+      check_sequence($sformatf("%0d read requests back to back", bursts[b]));
+      check_losses($sformatf("%0d read requests back to back", bursts[b]));
+      run(DO_CHECK_ENTRY, 1, TABLE_SHP_R, 2, 0, 0, 0, "read after read requests back to back");
+    end
+
+    // The last of twelve requests is dropped while clk stands, so none of
+    // the results that come back once it runs again may be fetched.
+    @(negedge clk);
+    clk_running = 0;
+    #(clk_period_ns);
+    begin_sequence();
+    for (int i = 0; i < 12; i++)
+      queue_request(1, READ_BANK, i, (i == 11) ? LOSS_CERTAIN : LOSS_POSSIBLE);
+    queue_gap(30);
+    queue_fetch();
+    check_sequence("twelve read requests while clk stands");
+    clk_running = 1;
+    run(DO_RING_CYCLES, 40);
+    begin_sequence();
+    queue_fetch();
+    queue_request(1, TABLE_SHP_R, 1);
+    queue_gap(23);
+    queue_fetch();
+    queue_fetch();
+    check_sequence("read request after one that was dropped");
+    check_status(1, 1, 0, 1, 0, 0, "LOST after read requests while clk stands");
+    run(DO_CLEAR_FLAGS);
+
+    // Second request right behind the first, or with its result in flight
+    sweep_second_request(0);
+    sweep_second_request(12);
+
+    // Result that lands inside a fetch train, at each word position
+    for (int phase = 0; phase < 10; phase++) begin
+      begin_sequence();
+      queue_request(1, READ_BANK, 2);
+      queue_gap(23);
+      queue_fetch();
+      queue_request(1, READ_BANK, 3);
+      queue_gap(phase % 5);
+      repeat (9) begin
+        queue_fetch();
+        queue_gap(phase / 5);
+      end
+      queue_gap(30);
+      queue_fetch();
+      settle_sequence();
+      sweep_note(phase);
+    end
+    sweep_report("result landing inside a fetch train, phases 0 to 9", 10);
+
+    // Fetch trains with requests and other nodes' packets in between
+    for (int train = 0; train < 4; train++) begin
+      begin_sequence();
+      target       = 0;
+      next_request = 0;
+      while (read_position < 1200) begin
+        if (read_position >= next_request) begin
+          target       = (target + random_range(1, READ_TARGETS - 1)) % READ_TARGETS;
+          next_request = read_position + random_range(4, 60);
+          queue_target(target);
+        end
+        if (random_chance(10))
+          queue_foreign();
+        queue_fetch();
+        queue_gap(random_chance(70) ? 0 : random_range(1, 2));
+      end
+      queue_gap(30);
+      queue_fetch();
+      check_sequence($sformatf("fetch train %0d with read requests in between", train));
+    end
+
+    check_status(1, 1, 0, 0, 0, 0, "STATUS after the read sequences");
+  endtask
+
+  // ==========================================================================
   // Run: core_reset
   // ==========================================================================
 
@@ -2858,6 +3219,7 @@ module cce_tb;
       "workload":    test_workload();
       "tables":      test_tables();
       "ring":        test_ring();
+      "ring_read":   test_ring_read();
       "core_reset":  test_core_reset();
       "ring_reset":  test_ring_reset();
       "both_resets": test_both_resets();
