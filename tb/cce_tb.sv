@@ -1964,6 +1964,10 @@ module cce_tb;
   int         read_errors;
   string      read_message;
   bit         read_loss_seen;
+  int         read_fetches;
+  int         read_ready;
+  int         read_earliest = 1000;
+  int         read_drops;
   int         sweep_failures;
   string      sweep_values;
   string      sweep_first;
@@ -2096,11 +2100,16 @@ module cce_tb;
         if (message != "")
           read_error($sformatf("fetch %0d (%s): %s", index, where, message));
 
-        if (result.ready)
+        read_fetches++;
+        if (result.ready) begin
+          read_ready++;
+          if (requested && delay < read_earliest)
+            read_earliest = int'(delay);
           pending = 0;
-        else if (pending && delay >= 24 && loss == LOSS_POSSIBLE) begin
+        end else if (pending && delay >= 24 && loss == LOSS_POSSIBLE) begin
           pending        = 0;
           read_loss_seen = 1;
+          read_drops++;
         end
       end
     end
@@ -2300,6 +2309,8 @@ module cce_tb;
     end
 
     check_status(1, 1, 0, 0, 0, 0, "STATUS after the read sequences");
+    $display("%0d fetches judged, %0d with READY 1, the earliest %0d cycles after its request, %0d after a dropped request",
+             read_fetches, read_ready, read_earliest, read_drops);
   endtask
 
   // ==========================================================================
