@@ -877,3 +877,111 @@ layout (a tie cell for each new flip-flop and about 12 buffers).
      - Planned: a run that stops at x = 801 for 1,100 cycles, toggles ``ROUND``
        and then ``STATIC``, and resumes, against the model for that line and
        the next.
+
+7. Findings on the ring node read path and the peak-power run
+=============================================================
+
+Release 1.4's ring node was read against the interface document, its
+constraints against the specification's port budgets, and its power run
+against the requirements' definition of peak power. Rows R1 to R6 are those
+findings, each with its fix and the test or run that covers it (run 024 is
+release 1.5). The repair of the read path was then reviewed on its own by
+simulation outside the testbench, at the nominal periods and at ring periods
+from 6 to 800 ns and core periods from 4 to 40 ns, with resets of either
+domain at every point of a request's round trip. That review found no fault
+in the RTL. Rows R7 and R8 are weaknesses found on the way that this release
+leaves as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 35 30 23
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Read request A, its result left unfetched, then read request B and a
+       fetch 1 to 7 cycles after it: the fetch returns ``READY`` 1 with A's
+       result. The same after eight read requests back to back, whose last
+       payload the full command FIFO drops: the fetch returns the seventh's
+       result as ready. ``READY`` was cleared only by a fetch or by the
+       first word of the next result.
+     - A decoded read request of the node clears ``READY``, whether or not
+       the command FIFO takes it. The node counts the requests whose header
+       and first payload word the FIFO took, and discards the results of
+       those still on their way when a later request is decoded.
+     - Run ``ring_read`` of the testbench: fetches 1 to 32 cycles after the
+       second of two requests 0, 12 and 30 cycles apart, 8 and 12 requests
+       back to back, and a request after a dropped one. It fails on
+       release 1.4's RTL and passes on release 1.5's.
+   * - R2
+     - high
+     - A read request, then fetches of this node with no gap or one idle
+       cycle between them: no result word left the read FIFO while a word
+       of this node's fetch was in the node, so every fetch returned
+       ``READY`` 0, also 24 cycles and more after the request.
+     - Results leave the read FIFO every cycle. A fetch's data words come
+       from a copy of the result taken with its ``READY`` word, so the four
+       words still come from one result.
+     - Run ``ring_read``: trains of fetches 0 and 1 cycle apart after
+       register and table reads, a result landing at each phase of a fetch
+       train, and trains with read requests in between, each word checked
+       against the latest request. It fails on release 1.4's RTL and passes
+       on release 1.5's.
+   * - R3
+     - medium
+     - ``mbist_en`` was held by case analysis in every mode, so its path to
+       the BIST enable register was timed nowhere, its 3.6 ns budget timed
+       nothing and the delivered models had no arc for it.
+     - ``func`` and ``mbist`` leave it free (specification, section 13.1).
+     - Own check ``port-timing`` (every port has a setup and a hold check in
+       some mode): it fails on release 1.4's constraints (``mbist_en`` timed
+       in no mode) and passes in CI and on run 024. The views' check wants
+       setup and hold arcs of ``mbist_en`` in the ``func`` and ``mbist``
+       models. Run 024's sign-off timing.
+   * - R4
+     - medium
+     - The sign-off power averaged the workload run over its whole length,
+       a third of which loads the tables with the engine idle, so power, IR
+       drop and the tap currents were taken at about two thirds of the
+       peak-power run.
+     - The power window runs from ``workload_start_ns`` to
+       ``workload_end_ns`` (specification, section 12).
+     - Run 024's sign-off power, IR drop and ``make ir-em``.
+   * - R5
+     - medium
+     - In the workload each line-store bank is read on one cycle in eight,
+       where the requirements' peak-power run reads every bank each cycle.
+       That left out about 10 mW in the macro field.
+     - The read energy of the six idle cycles in eight is added to each
+       line-store bank, 5.12 mW from the kit's typical read energy
+       (specification, section 12).
+     - Run 024's sign-off power, IR drop and ``make ir-em``.
+   * - R6
+     - low
+     - The sign-off held the constraints' output loads only to 10 fF, so a
+       constraint file that fell back to 10 fF would have passed.
+     - The sign-off's port load is the specification's 50 fF.
+     - Run 024's sign-off ``sdc`` check.
+   * - R7
+     - low
+     - ``ring_rst_n`` low, then ``rst_n`` falling less than three ``clk``
+       cycles before ``ring_rst_n`` rises: the ring node takes the core's
+       earlier acknowledge, still in its synchronizer, as the answer to the
+       request that it raises out of reset, and the core reset has cleared
+       ``STATUS.LOST`` meanwhile, so ``LOST`` can read 0 after the ring
+       reset.
+     - None in this release. The interface document (section 4) states the
+       window.
+     - Not covered by the testbench.
+   * - R8
+     - low
+     - The node's count of outstanding results is three bits wide. By count
+       at most seven can be outstanding (four requests in the command FIFO,
+       one in the core, two results in the read FIFO).
+     - None needed while the bound holds.
+     - The bound is argued, not proven. The review's simulations reached
+       six at most.

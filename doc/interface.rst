@@ -119,8 +119,8 @@ result, so ``READY`` stays 0 until the result of a later request has arrived.
 A read request of ``LEN`` 0 replaces it too and yields no result.
 
 A fetch whose header is sampled at least 24 ``ring_clk`` cycles after the last
-word of its read request finds ``READY`` at 1 while the core clock runs and
-neither domain is reset. A table entry or register is written within 24
+word of its read request finds ``READY`` at 1, unless an earlier fetch has
+taken the result, while the core clock runs and neither domain is reset. A table entry or register is written within 24
 ``ring_clk`` cycles after its last word is sampled. These bounds hold at the
 nominal periods. There the core keeps up with writes back to back and with
 one read request every four ``ring_clk`` cycles. Read requests that come

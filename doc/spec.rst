@@ -317,8 +317,10 @@ register. Packet formats, the register map and the
 table numbers are given in the interface document. Commands for the core
 cross to ``clk`` through an asynchronous FIFO with Gray-coded pointers, eight
 entries deep, and read data returns through a second FIFO, four entries deep.
-Each FIFO entry carries a first-word flag. All control and status registers
-are in the core domain.
+Each FIFO entry carries one word and a first-word flag, so a read request
+takes two entries and its result three. The node holds the result of the
+latest read request, and a fetch takes its data words from a copy made with
+its ``READY`` word. All control and status registers are in the core domain.
 
 7. Reset
 ========
