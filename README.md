@@ -33,6 +33,15 @@ by content at the build commit. Its sign-off run ended in SIGNOFF PASS (28 check
 record included). A repeat of `make signoff` in another clean clone of 3e6f409, with a copy of the build folder and the locked limits beside it, found every stage up to date and ended in SIGNOFF PASS (29 checks, the lock included) with the same figures, and every own check passed. `runs/signoff.csv` holds run 023's
 figures. `signoff/pending` is empty.
 
+Since release 1.4 the ring node's read path has been repaired, so that a
+fetch never shows an earlier request's result as ready and results no longer
+wait while this node's fetches follow each other closely, `mbist_en` is
+timed in `func` and `mbist`, and the sign-off power is taken over the
+workload's 20 lines with the line-store banks read on every cycle (design
+review, section 7). Release 1.5 (run 024) is being built from commit 08afe69
+with these changes and has no figures yet, so the figures below are release
+1.4's, whose ring node and constraints differ from the checkout's.
+
 Every constraint file now sets a data transition limit of 1.2 ns, a
 clock-path limit of 0.23 ns and 0.05 pF on each output interface
 (specification, section 13.2). Run 022's final layout had 456 data nets over
@@ -47,9 +56,10 @@ every register. The `clk` insertion rose from 2.321 to 2.714 ns at the slow
 corner, so a chip built to release 1.3 must be balanced again (integration
 notes, section 3.1).
 
-RTL freeze stands: the RTL is that of commit 11d2a13, and the outline is
-fixed with it (die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um).
-Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze stands: the RTL is that of commit 11d2a13 with the ring node's
+read path repaired at d082ebc, and the outline is fixed with it (die 2,256.00
+x 1,443.96 um, core 2,175.36 x 1,360.80 um). Later RTL changes need a reason
+from a report, a review or a failing test.
 
 Closed:
 
@@ -57,9 +67,10 @@ Closed:
   first routed layout, the review of the row order, the findings on the
   hand-off views of release 1.1, on the clock network power job and on
   release 1.3), Python reference model and golden case
-- RTL, frozen; testbench of eleven runs with 99.1% line and 97.4% branch
+- RTL, frozen; testbench of twelve runs with 99.1% line and 97.8% branch
   coverage; mutants 30 of 30 and 20 of 20 in control logic, with
-  `mbist_done` checked on its exact edge (5,158)
+  `mbist_done` checked on its exact edge (5,158); run `ring_read` judges
+  every fetch by the interface's rules and fails on release 1.4's ring node
 - flow from RTL to GDS with wire parasitics fitted to the extraction, a
   data transition limit and output loads in every constraint file, port
   buffers at their ports, a clock network balanced by its structure (gate
@@ -94,11 +105,16 @@ Open:
   upper bound
 - the kit's extra DRC decks (`signoff/cce_decks.toml`) were not run on run
   023's layout; release 1.3's layout gave no marker
-- release 1.5, a `DITHER` register with static and rounding dither modes
-  made as a functional ECO on release 1.4's layout: the change was reviewed
-  before its patch (design review, section 6, twelve findings and an
-  estimate of about 185 cells), and the patch, its ECO script, sign-off
-  configuration and runs are not started
+- release 1.5 (run 024): the layout with the repaired ring node, its
+  sign-off with the peak-power window and the line-store reads, views and
+  release run
+- `STATUS.LOST` can read 0 after a ring reset when `rst_n` falls less than
+  three `clk` cycles before `ring_rst_n` rises (design review, row R7); the
+  interface document states the window, and the RTL is unchanged
+- the result count of the ring node holds at most seven, which fills its
+  three bits; the bound is argued, not proven (row R8)
+- the static and rounding dither modes reviewed in design review section 6
+  are not built
 
 The block is flat, so flat timing is the sign-off run's own, and the own
 check `fill-timing` times the layout with its fill.
