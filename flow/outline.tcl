@@ -1,5 +1,5 @@
 # ==============================================================================
-# outline.tcl : die and core sized from the synthesized area
+# outline.tcl : die and core, fixed at RTL freeze
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -37,6 +37,12 @@ set core_width  [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
 
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $::env(CORE_ASPECT_RATIO) / $row_height) * $row_height}]
+puts [format "Core at %d%%        %.2f x %.2f um" $::env(CORE_UTILIZATION) $core_width $core_height]
+
+# The outline is fixed at RTL freeze, so a later RTL change keeps
+# the pins and taps where they are and moves the utilization instead.
+set core_width  2175.36
+set core_height 1360.80
 
 # ------------------------------------------------------------------------------
 # Die and core boxes
