@@ -884,13 +884,14 @@ layout (a tie cell for each new flip-flop and about 12 buffers).
 Release 1.4's ring node was read against the interface document, its
 constraints against the specification's port budgets, and its power run
 against the requirements' definition of peak power. Rows R1 to R6 are those
-findings, each with its fix and the test or run that covers it (run 024 is
+findings, each with its fix and the test or run that covers it (run 025 is
 release 1.5). The repair of the read path was then reviewed on its own by
 simulation outside the testbench, at the nominal periods and at ring periods
 from 6 to 800 ns and core periods from 4 to 40 ns, with resets of either
 domain at every point of a request's round trip. That review found no fault
 in the RTL. Rows R7 and R8 are weaknesses found on the way that this release
-leaves as they are.
+leaves as they are, and rows R9 and R10 were found in the first build of the
+repaired RTL (run 024).
 
 .. list-table::
    :header-rows: 1
@@ -939,9 +940,9 @@ leaves as they are.
      - ``func`` and ``mbist`` leave it free (specification, section 13.1).
      - Own check ``port-timing`` (every port has a setup and a hold check in
        some mode): it fails on release 1.4's constraints (``mbist_en`` timed
-       in no mode) and passes in CI and on run 024. The views' check wants
+       in no mode) and passes in CI and on run 025. The views' check wants
        setup and hold arcs of ``mbist_en`` in the ``func`` and ``mbist``
-       models. Run 024's sign-off timing.
+       models. Run 025's sign-off timing.
    * - R4
      - medium
      - The sign-off power averaged the workload run over its whole length,
@@ -950,7 +951,7 @@ leaves as they are.
        peak-power run.
      - The power window runs from ``workload_start_ns`` to
        ``workload_end_ns`` (specification, section 12).
-     - Run 024's sign-off power, IR drop and ``make ir-em``.
+     - Run 025's sign-off power, IR drop and ``make ir-em``.
    * - R5
      - medium
      - In the workload each line-store bank is read on one cycle in eight,
@@ -959,13 +960,13 @@ leaves as they are.
      - The read energy of the six idle cycles in eight is added to each
        line-store bank, 5.12 mW from the kit's typical read energy
        (specification, section 12).
-     - Run 024's sign-off power, IR drop and ``make ir-em``.
+     - Run 025's sign-off power, IR drop and ``make ir-em``.
    * - R6
      - low
      - The sign-off held the constraints' output loads only to 10 fF, so a
        constraint file that fell back to 10 fF would have passed.
      - The sign-off's port load is the specification's 50 fF.
-     - Run 024's sign-off ``sdc`` check.
+     - Run 025's sign-off ``sdc`` check.
    * - R7
      - low
      - ``ring_rst_n`` low, then ``rst_n`` falling less than three ``clk``
@@ -985,3 +986,23 @@ leaves as they are.
      - None needed while the bound holds.
      - The bound is argued, not proven. The review's simulations reached
        six at most.
+   * - R9
+     - high
+     - The floorplan sized the core from each synthesis at 52%, so the
+       repaired ring node's 465 more synthesized cells grew the die from
+       2,256.00 x 1,443.96 um to 2,259.84 x 1,447.74 um in run 024, which
+       moved every pin and tap and missed the frozen die area goal.
+     - The floorplan keeps the outline of the RTL freeze and reports the
+       core that 52% would give.
+     - Run 025's die area goal and the tap positions of ``make taps``.
+   * - R10
+     - medium
+     - In run 024 the net of ``LAT_0`` and ``LAT_2`` ``A_DIN[17]`` ran 670 um
+       from its driver, and both pins read 0.654 ns against their 0.595 ns
+       limit at the slow corner. The third to fifth ECO rounds each put a
+       drive 8 buffer beside the driver, which does not shorten the wire,
+       and each round's estimate of the new net showed no violation.
+     - In the fifth round the drive 8 buffer of a net over its limit stands
+       beside the cell load nearest the centre of the net's loads when that
+       centre lies over 100 um from the driver.
+     - Run 025's sign-off ``electrical`` check.

@@ -85,6 +85,10 @@ group utilization {
   result [expr {abs($utilization - $target) <= $tolerance}] utilization \
     [format "%.2f %% of the core at synthesis, target %s +/- %s" $utilization $target $tolerance]
 
+  # Outline of the RTL freeze
+  set die_size [format "%.2f x %.2f" [um [expr {$die_x1 - $die_x0}]] [um [expr {$die_y1 - $die_y0}]]]
+  result [expr {$die_size eq "2256.00 x 1443.96"}] outline "die $die_size um, frozen at 2256.00 x 1443.96 um"
+
   set aspect [expr {double($core_y1 - $core_y0) / ($core_x1 - $core_x0)}]
   set target [number CORE_ASPECT_RATIO]
   result [expr {abs($aspect / $target - 1.0) <= 0.02}] aspect \

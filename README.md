@@ -38,7 +38,7 @@ fetch never shows an earlier request's result as ready and results no longer
 wait while this node's fetches follow each other closely, `mbist_en` is
 timed in `func` and `mbist`, and the sign-off power is taken over the
 workload's 20 lines with the line-store banks read on every cycle (design
-review, section 7). Release 1.5 (run 024) is being built from commit 08afe69
+review, section 7). Release 1.5 (run 025) is being built
 with these changes and has no figures yet, so the figures below are release
 1.4's, whose ring node and constraints differ from the checkout's.
 
@@ -105,7 +105,7 @@ Open:
   upper bound
 - the kit's extra DRC decks (`signoff/cce_decks.toml`) were not run on run
   023's layout; release 1.3's layout gave no marker
-- release 1.5 (run 024): the layout with the repaired ring node, its
+- release 1.5 (run 025): the layout with the repaired ring node, its
   sign-off with the peak-power window and the line-store reads, views and
   release run
 - `STATUS.LOST` can read 0 after a ring reset when `rst_n` falls less than
