@@ -37,6 +37,7 @@ Run   Commit    Stage reached      WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DR
 021   a7fe8f1   fill, sign-off (6) +0.052 (4) 0          +0.101     0         0     1,601,838
 022   ebe9ef9   fill, sign-off (7) +0.268 (4) 0          +0.101     0         0     1,601,838
 023   44b0149   fill, sign-off     +0.235 (4) 0          +0.101     0         0     1,601,838
+024   08afe69   fill, sign-off (8) +0.305 (4) 0          +0.092     0         0     1,605,999
 ===== ========= ================== ========== ========== ========== ========= ===== ============
 
 (1) The global route database measured again with the fitted wire values of
@@ -64,6 +65,10 @@ in run 020; the round was taken out of the flow again (run 020 record).
 (7) Release 1.3: run 020's tree and routed layout, and the three fill-aware
 ECO rounds again without pin swaps, on a copy of run 020's build folder
 whose stages up to the second ECO round were up to date (run 022 record).
+
+(8) Sign-off failed: two lattice bank data pins over their slew limit, and
+the die area goal, since the floorplan had grown the outline with the
+repaired RTL (run 024 record).
 
 Records:
 
@@ -105,6 +110,11 @@ Records:
 - ``023_release.rst``: release 1.4, the transition limits and output loads,
   the clock tree held to its own slew limit, the retired held branches, and
   its figures against release 1.3.
+- ``024_first_build.rst``: the first build of the repaired ring node, its
+  grown outline, two lattice bank pins over their slew limit, and the power
+  of the peak-power run against the whole-run average.
+- ``025_release.rst``: release 1.5, the repaired ring node in the frozen
+  outline, and its figures against release 1.4.
 
 ``signoff.csv`` holds the figures of the sign-off run of run 023, written by
 ``signoff run --record`` in ``make signoff`` and committed with its record.
