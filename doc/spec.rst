@@ -606,7 +606,7 @@ that a Metal1 rail meets a via stack of its net every 31.3 um. With straps
 allowance (run 014). Signals use Metal1 to Metal5. Each rail has exactly five TopMetal2 taps from the chip
 trunks, three on the north edge at 1/6, 1/2 and 5/6 of the width and two on
 the south edge at 1/4 and 3/4. These tap shapes are the only ``VDD`` and
-``VSS`` pins, each at least 4 um wide, because a south tap carries about 43 mA
+``VSS`` pins, each at least 4 um wide, because a south tap carries about 45 mA
 at 1.25 times peak power.
 
 Static drop must stay under 2% per rail at 1.25 times the peak-power workload.

@@ -38,6 +38,7 @@ Run   Commit    Stage reached      WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DR
 022   ebe9ef9   fill, sign-off (7) +0.268 (4) 0          +0.101     0         0     1,601,838
 023   44b0149   fill, sign-off     +0.235 (4) 0          +0.101     0         0     1,601,838
 024   08afe69   fill, sign-off (8) +0.305 (4) 0          +0.092     0         0     1,605,999
+025   1985bba   fill, sign-off (9) +0.143 (4) 0          +0.095     0         0     1,605,999
 ===== ========= ================== ========== ========== ========== ========= ===== ============
 
 (1) The global route database measured again with the fitted wire values of
@@ -53,7 +54,7 @@ built at commit 464c306.
 (4) Without the fill, which the kit's extractor does not read. With every
 fill piece grounded, the project's own timing of the layout gives +0.118 ns
 in run 018, -0.087 ns in run 020, -0.117 ns in run 021, +0.111 ns in run
-022 and +0.103 ns in run 023.
+022, +0.103 ns in run 023 and -0.035 ns in run 025.
 
 (5) Candidate J of the clock network candidates, the one built as run 020,
 measured at global route. The other candidates are in its record.
@@ -69,6 +70,10 @@ whose stages up to the second ECO round were up to date (run 022 record).
 (8) Sign-off failed: two lattice bank data pins over their slew limit, and
 the die area goal, since the floorplan had grown the outline with the
 repaired RTL (run 024 record).
+
+(9) Release 1.5. Sign-off failed on the power goal alone, which stands in
+``signoff/pending``; the own clock report and fill timing fail (run 025
+record).
 
 Records:
 
@@ -116,9 +121,10 @@ Records:
 - ``025_release.rst``: release 1.5, the repaired ring node in the frozen
   outline, and its figures against release 1.4.
 
-``signoff.csv`` holds the figures of the sign-off run of run 023, written by
+``signoff.csv`` holds the figures of the sign-off run of run 025, written by
 ``signoff run --record`` in ``make signoff`` and committed with its record.
-Run 022's are in commit 69c6acd, and run 018's in 14e7cb2.
+Run 023's are in commit 3e6f409, run 022's in 69c6acd, and run 018's in
+14e7cb2.
 
-``layout.png`` is the final layout of run 022, drawn from its GDS by
+``layout.png`` is the final layout of run 025, drawn from its GDS by
 ``scripts/layout_picture.py``, as ``make picture`` does.

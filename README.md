@@ -12,49 +12,42 @@ The block is flat, in IHP SG13G2 at 137.5 MHz (slow corner, 1.08 V, 125 C).
 
 ![Final layout](runs/layout.png)
 
-The final layout of run 023 (release 1.4), 2,256 x 1,444 um, drawn from its
-GDS: the north and south SRAM rows, the lattice cluster of eight banks with channels A and B
-and a 160 um street between the two banks of each row, and the placed cells
-and Metal2 to Metal5 routing of the west zone, the east zone, band S and the
-channels, under the TopMetal straps. The block's metal and active fill is in
-the GDS but not drawn.
+The final layout of run 025 (release 1.5), 2,256 x 1,444 um, drawn from its
+GDS: the north and south SRAM rows, the lattice cluster of eight banks with
+channels A and B and a 160 um street between the two banks of each row, and
+the placed cells and Metal2 to Metal5 routing of the west zone, the east
+zone, band S and the channels, under the TopMetal straps. The block's metal
+and active fill is in the GDS but not drawn.
 
 ## Status
 
-Release 1.4 (run 023, built at commit 44b0149, record and views at 3e6f409)
-is the signed-off release. It adds transition limits and output loads to
-every constraint file and builds the clock tree to its own slew limit, and
-keeps the rest of release 1.3 (run 022, built at ebe9ef9, record and views
-at 69c6acd). Run 023 is `make signoff` in a clean clone, from an empty build
-folder, whose stages were built as the changes landed and found up to date
-by content at the build commit. Its sign-off run ended in SIGNOFF PASS (28 checks, both power goals), and every own check passed, the clock report at every tree pin in nine mode and corner sessions and fill timing (+0.103 ns with the fill grounded) included. On the record commit
-3e6f409 `make views` wrote the hand-off views with their checks passing, and
-`signoff run --release` ended in SIGNOFF PASS (30 checks, the lock and the
-record included). A repeat of `make signoff` in another clean clone of 3e6f409, with a copy of the build folder and the locked limits beside it, found every stage up to date and ended in SIGNOFF PASS (29 checks, the lock included) with the same figures, and every own check passed. `runs/signoff.csv` holds run 023's
-figures. `signoff/pending` is empty.
+Release 1.5 (run 025, built at commit 1985bba, record and views at 3266512)
+is the current build, and it is not signed off. Its sign-off run failed on
+one item, the power goal, which stands in `signoff/pending` (178.45 mW
+against 129 mW), and its own clock report fails: one pin of the SRAM clock
+branch reads 0.240 ns against the 0.23 ns clock-path limit at the slow
+corner, and the SRAMs lead the register leaves by 0.432 ns on average
+against 0.7 +/- 0.2 ns. The own check `fill-timing` also fails: with the
+fill grounded, an upper bound, setup reads -0.035 ns in `func` and `mbist` at
+the slow corner (+0.143 ns without the fill in the sign-off run). Every
+other sign-off check and own check passed.
+{VIEWS_RELEASE} Release 1.4 (run 023, built at 44b0149, record and views at
+3e6f409) remains the last signed-off release, with release 1.4's ring node
+and constraints. `runs/signoff.csv` holds run 025's figures.
 
-Since release 1.4 the ring node's read path has been repaired, so that a
-fetch never shows an earlier request's result as ready and results no longer
-wait while this node's fetches follow each other closely, `mbist_en` is
-timed in `func` and `mbist`, and the sign-off power is taken over the
-workload's 20 lines with the line-store banks read on every cycle (design
-review, section 7). Release 1.5 (run 025) is being built
-with these changes and has no figures yet, so the figures below are release
-1.4's, whose ring node and constraints differ from the checkout's.
-
-Every constraint file now sets a data transition limit of 1.2 ns, a
-clock-path limit of 0.23 ns and 0.05 pF on each output interface
-(specification, section 13.2). Run 022's final layout had 456 data nets over
-1.2 ns at the slow corner and 34 clock tree pins over 0.23 ns; run 023 has
-none over 1.2 ns (worst 1.065 ns) and no tree pin over 0.23 ns in any mode or corner (worst 0.210 ns). A drive 16 buffer stands at each clock port,
-repeaters go on slow tree nets at the tree stage, and the first ECO round
-gives a repeater to any tree net that the router took round a lattice bank.
-The repair after placement uses the fitted wire values of the later stages,
-and every port buffer stands at its port. The eight branches held early
-since release 1.1 are no longer held, and the 0.45 ns spread bound covers
-every register. The `clk` insertion rose from 2.321 to 2.714 ns at the slow
-corner, so a chip built to release 1.3 must be balanced again (integration
-notes, section 3.1).
+Release 1.5 repairs the ring node's read path, so that a fetch never shows
+an earlier request's result as ready and results no longer wait while this
+node's fetches follow each other closely. It times `mbist_en` in `func` and
+`mbist`, holds every output to the specification's 50 fF in the sign-off,
+and takes the sign-off power over the workload's 20 lines with both
+line-store banks read on every cycle, as the requirements define the
+peak-power run (design review, section 7). On that run the block draws
+178.5 mW. The 129 mW goal was set on the whole-run average, which on run
+024's layout is 121.7 mW (release 1.4: 116.6 mW), so it is missed, while
+the clock network's goal, the IR drop and the electromigration limits hold
+at the new power (worst electromigration 0.908 of the allowance, `VSS`
+Metal5). The floorplan now keeps the outline of the RTL freeze, which the
+first build of the repaired RTL (run 024) had grown.
 
 RTL freeze stands: the RTL is that of commit 11d2a13 with the ring node's
 read path repaired at d082ebc, and the outline is fixed with it (die 2,256.00
@@ -65,49 +58,53 @@ Closed:
 
 - specification, interface, design review table (with the findings on the
   first routed layout, the review of the row order, the findings on the
-  hand-off views of release 1.1, on the clock network power job and on
-  release 1.3), Python reference model and golden case
+  hand-off views of release 1.1, on the clock network power job, on release
+  1.3 and on the ring node read path and peak-power run), Python reference
+  model and golden case
 - RTL, frozen; testbench of twelve runs with 99.1% line and 97.8% branch
   coverage; mutants 30 of 30 and 20 of 20 in control logic, with
   `mbist_done` checked on its exact edge (5,158); run `ring_read` judges
   every fetch by the interface's rules and fails on release 1.4's ring node
-- flow from RTL to GDS with wire parasitics fitted to the extraction, a
-  data transition limit and output loads in every constraint file, port
-  buffers at their ports, a clock network balanced by its structure (gate
-  copies at their registers, drive 16 trunks, drive 4 leaves, ungated
-  registers behind a gate's delay, trims only where the spread bound needs
-  them) and held to a clock-path slew limit by repeaters, an SRAM clock
-  branch built as a small tree of its own, TopMetal1 straps every 31.3 um
-  of each net, a post-route ECO stage in five rounds (tree repeaters and
-  clock trim on the extraction, repair in func, shift and mbist with each
-  mode's constraints, incremental route, then three rounds without pin
-  swaps on the extraction with the fill grounded), and metal and active
-  fill cut as rectangles to the kit's fill rules
-- release 1.4 (run 023): every sign-off check (setup +0.235 ns and hold
-  +0.101 ns in every mode and corner, clock pin slew 105 ps at typical,
-  static IR drop 0.77% at run power, power 116.6 mW with the clock network
-  at 30.2 mW, both under their goals), every own check (scan flush through
-  every chain, four-state reset check of the RTL, TopMetal2 spacing, the ten
-  taps, macro drivers, the clock report with the slew at every tree pin in
-  every mode and corner, IR drop and electromigration, fill timing at
-  +0.103 ns)
+- flow from RTL to GDS with the outline of the RTL freeze, wire parasitics
+  fitted to the extraction, a data transition limit and output loads in
+  every constraint file, port buffers at their ports, a clock network
+  balanced by its structure (gate copies at their registers, drive 16
+  trunks, drive 4 leaves, ungated registers behind a gate's delay, trims
+  only where the spread bound needs them) and held to a clock-path slew
+  limit by repeaters, an SRAM clock branch built as a small tree of its
+  own, TopMetal1 straps every 31.3 um of each net, a post-route ECO stage in
+  five rounds (tree repeaters and clock trim on the extraction, repair in
+  func, shift and mbist with each mode's constraints, incremental route,
+  then three rounds without pin swaps on the extraction with the fill
+  grounded), and metal and active fill cut as rectangles to the kit's fill
+  rules
+- release 1.5 (run 025), apart from the open items below: setup +0.143 ns
+  and hold +0.095 ns in every mode and corner, every port timed in some
+  mode (`make port-timing`), clock pin slew 96 ps at typical, static IR
+  drop 1.14% at run power and 1.43% at 1.25 times, memory BIST on the final
+  netlist, scan flush through every chain, four-state reset check,
+  TopMetal2 spacing, the ten taps, macro drivers, electromigration
 
 Open:
 
+- the power goal of 129 mW: the peak-power run draws 178.5 mW
+  (`signoff/pending`)
+- fill timing of run 025: -0.035 ns setup (TNS -0.069 ns) in `func` and
+  `mbist` at the slow corner with the fill grounded
+- the clock report of run 025: `mclk_south_west_buf/A` at 0.240 ns against
+  0.23 ns at the slow corner, and the SRAM clock lead at 0.31 to 0.50 ns
+  (mean 0.432 ns) against 0.7 +/- 0.2 ns; hold at the SRAM pins passes
 - the tree stage's trim and repeaters work at the placement estimate, which
   does not see the routes round the lattice banks, so the first ECO round
-  trims 452 branches (541 cells) and adds five repeaters on the extraction
+  trims branches and adds repeaters on the extraction
 - the tree stage names the SRAM group delay nets after their cells; the
   first ECO round renames them
 - OpenSTA's limit report lists no clock pin over the clock-path limit, so
   the own clock report is the only check of that limit
 - no tool here extracts floating fill, so the fill is timed grounded, an
   upper bound
-- the kit's extra DRC decks (`signoff/cce_decks.toml`) were not run on run
-  023's layout; release 1.3's layout gave no marker
-- release 1.5 (run 025): the layout with the repaired ring node, its
-  sign-off with the peak-power window and the line-store reads, views and
-  release run
+- the kit's extra DRC decks (`signoff/cce_decks.toml`) were not run on the
+  layouts of runs 023 and 025; release 1.3's layout gave no marker
 - `STATUS.LOST` can read 0 after a ring reset when `rst_n` falls less than
   three `clk` cycles before `ring_rst_n` rises (design review, row R7); the
   interface document states the window, and the RTL is unchanged
@@ -121,55 +118,55 @@ check `fill-timing` times the layout with its fill.
 
 ## Targets and results
 
-Release 1.4 is run 023 (built at commit 44b0149, record at 3e6f409), and
-release 1.3 is run 022 (built at ebe9ef9, record at 69c6acd). Runs are
-described in [runs/runs.rst](runs/runs.rst), and run 023's sign-off figures
-are recorded in [runs/signoff.csv](runs/signoff.csv).
+Release 1.5 is run 025 (built at commit 1985bba, record at 3266512), and
+release 1.4 is run 023 (built at 44b0149, record at 3e6f409). Runs are
+described in [runs/runs.rst](runs/runs.rst), and run 025's sign-off figures
+are recorded in [runs/signoff.csv](runs/signoff.csv). Release 1.4's power,
+IR drop and electromigration are those of the whole workload run without
+the line-store reads.
 
-| Target | Specification | Release 1.3 (run 022) | Release 1.4 (run 023) | Source |
+| Target | Specification | Release 1.4 (run 023) | Release 1.5 (run 025) | Source |
 |---|---|---|---|---|
-| Core clock | 7.27 ns, setup at the slow corner in func and mbist | met, +0.268 ns without the fill, +0.111 ns with it grounded | met, +0.235 ns without the fill, +0.103 ns with it grounded | sign-off, `make fill-timing` |
+| Core clock | 7.27 ns, setup at the slow corner in func and mbist | met, +0.235 ns without the fill, +0.103 ns with it grounded | +0.143 ns without the fill; -0.035 ns with it grounded: missed | sign-off, `make fill-timing` |
 | Ring clock | 20 ns | met in every mode | met in every mode | sign-off |
-| Hold | met at every corner and mode | met, +0.101 ns | met, +0.101 ns | sign-off, `make fill-timing` |
+| Hold | met at every corner and mode | met, +0.101 ns | met, +0.095 ns | sign-off |
+| Port timing | setup and hold at every port in some mode | `mbist_en` timed in no mode | every port; `test_mode` and `scan_en` select the mode, resets asynchronous | `make port-timing` |
 | Throughput | 137.5 Mpixel/s | 137.55 Mpixel/s | 137.55 Mpixel/s | sign-off goal |
-| Cells | about 31,000, without buffers | 31,006 at synthesis; 48,970 placed | 31,006 at synthesis; 50,427 placed | sign-off size, `make cells` |
-| Outline | about 1.6:1 at 52% utilization | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um; 61.3% final | the same outline; 62.0% final | sign-off placement, clock report |
-| Signal layers | Metal1 to Metal5 | 4.35 m of wire, 326,187 vias | 4.40 m, 337,076 vias | sign-off routing |
+| Cells | about 31,000, without buffers | 31,006 at synthesis; 50,427 placed | 31,471 at synthesis; 50,766 placed | floorplan, sign-off |
+| Outline | about 1.6:1 at 52% utilization, fixed at RTL freeze | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um; 62.0% final | the same outline; 62.15% final | sign-off goal, floorplan check |
+| Signal layers | Metal1 to Metal5 | 4.40 m, 337,076 vias | 4.56 m, 342,343 vias | sign-off routing |
 | Routing | no overflow, no violation | overflow 0, violations 0 | overflow 0, violations 0 | flow, sign-off |
-| DRC, LVS | clean | main and density rules clean, LVS clean; extra rules: no marker | main and density rules clean, LVS clean; extra rules not run | sign-off, `signoff/cce_decks.toml` |
-| Supply taps | five TopMetal2 taps per rail | five per rail | five per rail | `make taps` |
+| DRC, LVS | clean | main and density rules clean, LVS clean; extra rules not run | main and density rules clean, LVS clean; extra rules not run | sign-off |
+| Supply taps | five TopMetal2 taps per rail | five per rail | five per rail, at the same positions | `make taps` |
 | Scan | eight chains within one flip-flop | flushed on the final netlist | flushed on the final netlist | `make scan-flush` |
-| Power | at most 129 mW in the peak-power workload, typical | 112.2 mW | 116.6 mW | sign-off goal |
-| Clock network power | at most 43 mW, same run | 27.6 mW | 30.2 mW | sign-off goal |
-| Data transition | at most 1.2 ns (section 13.2) | not constrained; 456 data nets over 1.2 ns at slow | 0 over, worst 1.065 ns at slow | sign-off electrical, run 023 record |
-| Clock tree transition | at most 0.23 ns at every tree pin, every mode and corner | not constrained; 34 pins over at slow (worst 0.673 ns) | 0 over, worst 0.210 ns | `make clock-report` |
-| Output load | 0.05 pF on each output interface | 10 fF on every output | 0.05 pF, budgets met | sign-off budgets, views |
-| `clk` mean insertion, slow | at most 3.2 ns | 2.321 ns (typ 1.501, fast 1.048) | 2.714 ns (typ 1.759, fast 1.225) | `make clock-report` |
-| `clk` register spread, slow | at most 0.45 ns over every register | 0.475 ns; 0.416 ns outside eight held branches | 0.423 ns, no branch held | `make clock-report` |
-| Clock tree cells | reported by kind | 3,573 drivers: 104 gates and 784 copies, 888 gate leaf buffers, 266 delay cells and 266 leaf buffers for ungated registers, 559 tree buffers (144 drive 16), 12 leaf split buffers, 658 trim cells at the tree stage and 1 in the ECO | 3,734 drivers: 104 gates and 777 copies, 881 gate leaf buffers, 266 delay cells and 266 leaf buffers for ungated registers, 582 tree buffers (168 drive 16), 9 leaf split buffers, 44 tree repeaters, 224 trim cells at the tree stage and 541 in the ECO | `make clock-report` |
-| SRAM clock | about 0.7 ns ahead of the register leaves | 0.57 ns at slow (0.47 to 0.63) | 0.65 ns at slow (0.57 to 0.72) | `make clock-report` |
-| Clock pin slew | 150 ps at typical | 94 ps | 105 ps | sign-off |
-| Static IR drop | under 2% at 1.25 x peak power (1.6% at peak) | 0.77% at run power; 0.68% (VDD) and 0.96% (VSS) at 1.25 times | 0.77% at run power; 0.74% (VDD) and 0.96% (VSS) at 1.25 times | sign-off, `make ir-em` |
-| Electromigration | under the allowance (70% of the LEF limit) at 1.25 x peak | worst 0.650 (VDD, Metal1), 0.574 (VSS, Metal1) | worst 0.550 (VSS, Metal5); Metal1 0.388 (VDD), 0.405 (VSS) | `make ir-em` |
+| Power | at most 129 mW in the peak-power run, typical | 116.6 mW (whole run) | 178.5 mW (20 lines, bank reads): missed | sign-off goal, `signoff/pending` |
+| Clock network power | at most 43 mW, same run | 30.2 mW | 31.2 mW | sign-off goal |
+| Data transition | at most 1.2 ns | 0 over, worst 1.065 ns at slow | 0 over, worst 1.141 ns at slow | sign-off electrical |
+| Clock tree transition | at most 0.23 ns at every tree pin, every mode and corner | 0 over, worst 0.210 ns | 1 over: 0.240 ns at `mclk_south_west_buf/A`, slow | `make clock-report` |
+| Output load | 0.05 pF on each output interface | 0.05 pF, held to 10 fF by the sign-off | 0.05 pF, held to 50 fF by the sign-off | sign-off sdc, views |
+| `clk` mean insertion, slow | at most 3.2 ns | 2.714 ns (typ 1.759, fast 1.225) | 2.666 ns (typ 1.722, fast 1.194) | `make clock-report` |
+| `clk` register spread, slow | at most 0.45 ns over every register | 0.423 ns | 0.422 ns | `make clock-report` |
+| SRAM clock | about 0.7 ns ahead of the register leaves (0.5 to 0.9) | 0.65 ns at slow (0.57 to 0.72) | 0.43 ns at slow (0.31 to 0.50): missed | `make clock-report` |
+| Clock tree cells | reported by kind | 3,734 drivers | 3,360 drivers: 104 gates and 737 copies, 841 gate leaf buffers, 259 delay cells and 259 leaf buffers for ungated registers, 575 tree buffers (160 drive 16), 45 tree repeaters, 371 trim cells at the tree stage and 115 in the ECO | `make clock-report` |
+| Clock pin slew | 150 ps at typical | 105 ps | 96 ps | sign-off |
+| Static IR drop | under 2% at 1.25 x peak power (1.6% at peak) | 0.77% at run power; 0.74% (VDD) and 0.96% (VSS) at 1.25 times | 1.14% at run power; 1.04% (VDD) and 1.43% (VSS) at 1.25 times | sign-off, `make ir-em` |
+| Electromigration | under the allowance (70% of the LEF limit) at 1.25 x peak | worst 0.550 (VSS, Metal5) | worst 0.908 (VSS, Metal5); Metal1 0.515 (VDD), 0.669 (VSS) | `make ir-em` |
 | Memory BIST | passes on the final netlist | passes | passes | sign-off gatesim |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% and 97.4%; 30 of 30 and 20 of 20 | unchanged | sign-off, CI |
-| Sign-off | SIGNOFF PASS | PASS, `--release` PASS, every own check | PASS, `--release` PASS, every own check | sign-off |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% and 97.4%; 30 of 30 and 20 of 20 | 99.1% and 97.8%; 30 of 30 and 20 of 20 | sign-off, CI |
+| Sign-off | SIGNOFF PASS | PASS, `--release` PASS, every own check | FAIL on the power goal alone (OPEN with `signoff/pending`){RELEASE_CELL}; clock report fails | sign-off |
 
-The transition limits, output loads and tree slew of release 1.4 were set
-against release 1.3. Its findings, from the sign-off runs and the clock
-reports, are compared below (design review, section 5).
+The read path, port timing and peak-power findings of release 1.4 are
+compared below (design review, section 7).
 
-| Figure | Release 1.3 (run 022, ebe9ef9) | Target | Release 1.4 (run 023, 44b0149) |
+| Figure | Release 1.4 (run 023, 44b0149) | Target | Release 1.5 (run 025, 1985bba) |
 |---|---|---|---|
-| data nets over 1.2 ns, slow, final layout | 456 | none | 0 |
-| clock tree pins over 0.23 ns, every mode and corner | 34 at slow, 10 at typ, 6 at fast | none | 0 |
-| output load in the constraints | 10 fF | 0.05 pF each interface | 0.05 pF each interface |
-| branches held early | 8 | none, or a lead built by design | none |
-| `clk` spread, every register, slow | 0.475 ns | at most 0.45 ns | 0.423 ns |
-| setup, every mode, slow | +0.268 ns (+0.111 ns with fill) | met | +0.235 ns (+0.103 ns with fill) |
-| Metal1 VDD electromigration | 0.650 of the allowance | located, cause found | 0.388 (run 022's figure is a pin finger, run 023 record) |
-| power; clock network | 112.2 mW; 27.6 mW | at most 129 mW; 43 mW | 116.6 mW; 30.2 mW |
-| `clk` mean insertion, slow | 2.321 ns | at most 3.2 ns | 2.714 ns |
+| fetch after an unfetched result and a new read request | `READY` 1 with the earlier result | `READY` 0, or 1 with the new result | as required (`ring_read`) |
+| fetches of this node back to back | `READY` never 1 | `READY` 1 from 24 cycles on | as required (`ring_read`) |
+| `mbist_en` to the BIST enable register | timed in no mode | setup and hold in some mode | timed in `func` and `mbist` |
+| power window | whole run, tables loaded first | the 20 lines | the 20 lines |
+| line-store bank reads | one cycle in eight | every cycle | 5.12 mW added to each bank |
+| output load held by the sign-off | 10 fF | 50 fF | 50 fF |
+| power, peak-power run | 116.6 mW (whole run) | at most 129 mW | 178.5 mW |
 
 ## Documents
 
