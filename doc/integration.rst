@@ -22,9 +22,12 @@ Clocks              ``clk`` 7.27 ns, ``ring_clk`` 20 ns
 Supply              1.2 V, one domain (``VDD``, ``VSS``)
 =================== =======================================
 
-Figures come from run 023, the build of release 1.4: ``make signoff`` at
-commit 44b0149, its sign-off run and own checks as recorded at commit
-3e6f409, and the views written from its final database at that commit.
+Figures come from run 025, the build of release 1.5: ``make signoff`` at
+commit 1985bba, its sign-off run and own checks, the sign-off figures as
+recorded at commit 3266512, and the views written from its final database on
+that commit. Release 1.5 is not signed off (section 10). Figures of release
+1.4 (run 023, commit 44b0149) are named as such where a chip built to that
+release must change.
 
 2. Pins
 =======
@@ -36,7 +39,7 @@ at the same heights, so the chip-level bus runs straight through the block
 between the DRAM controller on the east and the scaler on the west. The table
 below gives each group with its clock and its budget outside the block
 (section 3.2). Positions are pin centres in um from the lower left corner of
-the die, run 023 (the same since run 014).
+the die, run 025 (the same in every release since run 014).
 
 =========================================== ===== ===== ================= ========= ==========
 Ports                                       Pins  Edge  Position          Clock     Budget
@@ -72,53 +75,56 @@ synchronized. In ``shift`` mode both clocks run at 40 ns on one waveform.
 The insertion delay from the clock port to the registers is given below, from
 the clock report of the final layout with the sign-off run's parasitics, as
 the rising-edge arrival midway between early and late, with the drive 8
-buffer of the constraints at the port (run 023, the same in every mode). The
-SRAM clock pins are fed 0.57 to 0.72 ns ahead of the registers at the slow
-corner and are not in the table.
+buffer of the constraints at the port (run 025, the same in every mode). The
+SRAM clock pins are fed 0.312 to 0.506 ns ahead of the registers at the slow
+corner (0.57 to 0.72 ns in release 1.4) and are not in the table.
 
 ======== ====== ========= ========= =========
 Clock    Corner Min (ns)  Mean (ns) Max (ns)
 ======== ====== ========= ========= =========
-clk      slow   2.586     2.714     3.010
-clk      typ    1.675     1.759     1.987
-clk      fast   1.157     1.225     1.402
-ring_clk slow   2.531     2.601     2.832
-ring_clk typ    1.602     1.646     1.795
-ring_clk fast   1.093     1.121     1.226
+clk      slow   2.538     2.666     2.960
+clk      typ    1.631     1.722     1.927
+clk      fast   1.122     1.194     1.346
+ring_clk slow   3.014     3.087     3.264
+ring_clk typ    1.866     1.914     2.032
+ring_clk fast   1.230     1.263     1.346
 ======== ====== ========= ========= =========
 
 Port budgets count from the mean register arrival that the timing models
-carry, without a driver at the port and with the derates: 2.667, 1.732 and
-1.209 ns for ``clk`` and 2.567, 1.627 and 1.111 ns for ``ring_clk`` at the
-slow, typical and fast corners (run 023, the same in every mode).
+carry, without a driver at the port and with the derates: 2.619, 1.694 and
+1.178 ns for ``clk`` and 3.047, 1.892 and 1.251 ns for ``ring_clk`` at the
+slow, typical and fast corners (run 025, the same in every mode).
 
 Each clock tree starts at a drive 16 buffer beside its port, and a tree net
 that reads slow at the tree stage or on the first ECO round's extraction gets
-a repeater half way to its far loads (44 buffers in run 023, the two at the
-ports included), so that every pin of both trees stays within the 0.23 ns
-clock-path limit (section 8). No branch is held early. The eight
-``clk`` branches that release 1.1 held early (Inchworm-CCE specification,
-section 10) are trimmed like every other, and the ECO raises a branch only
-where it lies more than 0.30 ns ahead of the latest register. At the slow
-corner the clock report holds the mean ``clk`` register insertion under
-3.2 ns and the spread over every register under 0.45 ns. Run 023 gives 2.714
-and 0.423 ns. The top-level clock tree must deliver its own registers that
-talk to the block at the models' mean arrival, within the port skew that the
-budgets leave.
+a repeater half way to its far loads (45 buffers in run 025, the two at the
+ports included), to hold every pin of both trees within the 0.23 ns
+clock-path limit. In run 025 one pin, the input of the SRAM clock branch
+buffer ``mclk_south_west_buf``, is over that limit at the slow corner in
+every mode, and the clock report fails (section 8). No branch is held early.
+The eight ``clk`` branches that release 1.1 held early (Inchworm-CCE
+specification, section 10) are trimmed like every other, and the ECO raises
+a branch only where it lies more than 0.30 ns ahead of the latest register.
+At the slow corner the clock report holds the mean ``clk`` register
+insertion under 3.2 ns and the spread over every register under 0.45 ns.
+Run 025 is within both, with a spread of 0.422 ns. The top-level clock tree
+must deliver its own registers that talk to the block at the models' mean
+arrival, within the port skew that the budgets leave.
 
-The ``clk`` insertion of release 1.4 is higher than that of release 1.3 by
-0.393, 0.258 and 0.177 ns at the slow, typical and fast corners (a mean of 2.714 ns in run 023, commit 44b0149, against
-2.321 ns in run 022, commit ebe9ef9). The ``ring_clk`` insertion fell by
-0.378 ns at slow (2.601 against 2.979 ns). Releases 1.1 and 1.2 had a
-``clk`` mean of 3.65 ns (run 017, commit 108601c) and 3.647 ns (run 018) at
-the slow corner. In the models the ``clk`` arrival moves from 2.168, 1.424
-and 1.004 ns in release 1.3 to 2.667, 1.732 and 1.209 ns, and the
-``ring_clk`` arrival from 2.945, 1.825 and 1.208 ns to 2.567, 1.627 and
-1.111 ns. A chip built to an earlier release must be balanced again to the
-model arrivals of release 1.4, because every port budget counts from them.
-Balanced to release 1.3, the block's ``clk`` registers would be clocked up to
-0.50 ns later and its ``ring_clk`` registers up to 0.38 ns earlier than the
-chip expects.
+The ``clk`` insertion of release 1.5 (run 025, commit 1985bba) is lower than
+that of release 1.4 (run 023, commit 44b0149) by 0.048, 0.037 and 0.031 ns
+at the slow, typical and fast corners (a mean of 2.666 against 2.714 ns at
+slow). The ``ring_clk`` insertion is higher by 0.486, 0.268 and 0.142 ns
+(3.087 against 2.601 ns at slow). Release 1.3 had a ``clk`` mean of
+2.321 ns at the slow corner (run 022, commit ebe9ef9), and releases 1.1 and
+1.2 had 3.65 ns (run 017, commit 108601c) and 3.647 ns (run 018). In the
+models the ``clk`` arrival moves from 2.667, 1.732 and 1.209 ns in release
+1.4 to 2.619, 1.694 and 1.178 ns, and the ``ring_clk`` arrival from 2.567,
+1.627 and 1.111 ns to 3.047, 1.892 and 1.251 ns. A chip built to an earlier
+release must be balanced again to the model arrivals of release 1.5, because
+every port budget counts from them. Balanced to release 1.4, the block's
+``clk`` registers would be clocked up to 0.048 ns earlier and its
+``ring_clk`` registers up to 0.48 ns later than the chip expects.
 
 3.2 Port budgets
 ----------------
@@ -135,18 +141,18 @@ the timing models meet the budget *B* when:
 - early clock-to-output delay >= *L* + 0.05 ns,
 
 with the output delays read at the pin's own capacitance plus the load of
-the constraints. Release 1.4 sets 0.05 pF on each output interface
-(``pix_out_*``, ``fb_out_*``, ``ring_out_*``, and ``scan_out*`` with
-``mbist_done`` and ``mbist_fail``), where release 1.3 set 10 fF on every
+the constraints. Release 1.5, like release 1.4, sets 0.05 pF on each output
+interface (``pix_out_*``, ``fb_out_*``, ``ring_out_*``, and ``scan_out*``
+with ``mbist_done`` and ``mbist_fail``), where release 1.3 set 10 fF on every
 output. The load index of the models' output tables follows the output
-driver. It runs from 0.001 pF to 0.3 pF on ``pix_out_*`` and 14 of the 17
-``ring_out_*`` ports, to 0.6 pF on ``fb_out_*`` and the other ring, scan and
-BIST outputs, and to 1.2 pF on five of the eight ``scan_out`` ports, so a
-chip load beyond that is extrapolated. The check reads *P*, *U*, *B*, the load
-of each output port and the case analysis of each mode from that mode's
-constraints. ``func`` and ``mbist`` share their budgets, and ``shift`` gives
+driver. It runs from 0.001 pF to 0.3 pF on ``pix_out_*`` and every
+``ring_out_*`` port, to 0.6 pF on ``fb_out_*``, three of the eight
+``scan_out`` ports and the two BIST outputs, and to 1.2 pF on the other five
+``scan_out`` ports, so a chip load beyond that is extrapolated. The check
+reads *P*, *U*, *B*, the load of each output port and the case analysis of
+each mode from that mode's constraints. ``func`` and ``mbist`` share their budgets, and ``shift`` gives
 the scan ports 10 ns at a 40 ns period. The margins below, in ns, are those
-of the worst port of each group in ``func`` (run 023). The hold columns give
+of the worst port of each group in ``func`` (run 025). The hold columns give
 the room left for the chip's own hold, on inputs the allowed hold less the
 model's, on outputs the early clock-to-output less the bound.
 
@@ -154,21 +160,28 @@ model's, on outputs the early clock-to-output less the bound.
 Group     Ports Budget Setup  Setup  Setup  Hold   Hold   Hold
                        slow   typ    fast   slow   typ    fast
 ========= ===== ====== ====== ====== ====== ====== ====== ======
-pixel in  39    2.9    2.699  3.252  3.560  0.689  0.412  0.258
-pixel out 33    3.3    2.477  2.982  3.268  0.515  0.283  0.155
-bus in    144   3.6    1.364  2.209  2.676  0.886  0.501  0.291
-bus out   144   3.6    1.847  2.495  2.845  0.604  0.346  0.204
-ring in   17    9.0    8.764  9.429  9.784  0.613  0.328  0.171
-ring out  17    9.0    8.880  9.492  9.840  0.626  0.351  0.201
-scan in   8     3.6    14.292 14.883 15.198 0.481  0.286  0.175
-scan out  8     3.6    1.506  2.203  2.600  0.762  0.432  0.252
-BIST out  2     3.6    2.254  2.737  3.005  0.711  0.382  0.215
+pixel in  39    2.9    2.679  3.269  3.580  0.653  0.388  0.247
+pixel out 33    3.3    2.520  2.999  3.272  0.574  0.321  0.188
+bus in    144   3.6    1.484  2.287  2.722  0.565  0.285  0.139
+bus out   144   3.6    1.895  2.514  2.856  0.654  0.367  0.213
+ring in   17    9.0    8.771  9.435  9.788  0.743  0.447  0.280
+ring out  17    9.0    8.850  9.466  9.817  0.531  0.290  0.163
+scan in   8     3.6    14.064 14.749 15.108 0.575  0.356  0.225
+scan out  8     3.6    1.436  2.168  2.591  0.723  0.428  0.257
+BIST in   1     3.6    1.947  2.536  2.853  1.001  0.583  0.352
+BIST out  2     3.6    2.138  2.671  2.966  0.719  0.391  0.224
 ========= ===== ====== ====== ====== ====== ====== ====== ======
 
-The least output hold margin of run 023 is 0.155 ns (``pix_out_*`` at the
-fast corner, 0.088 ns in run 022 at 10 fF), so a chip register that captures
-those outputs may be clocked at most 0.155 ns after the mean arrival, its own
-hold time included.
+The BIST in row is ``mbist_en``, which release 1.4 did not time. The least
+output hold margin of run 025 is 0.163 ns (``ring_out_*`` at the fast
+corner), so a chip register that captures those outputs may be clocked at
+most 0.163 ns after the mean ``ring_clk`` arrival, its own hold time
+included. For ``pix_out_*`` the bound is 0.188 ns after the mean ``clk``
+arrival. Release 1.4 had its least output hold margin on ``pix_out_*``, at
+0.155 ns. Against release 1.4 (run 023) the hold margins of bus in fell
+most, from 0.886, 0.501 and 0.291 ns to 0.565, 0.285 and 0.139 ns, and those
+of ring out fell from 0.626, 0.351 and 0.201 ns to 0.531, 0.290 and
+0.163 ns. Every setup margin moved by less than 0.25 ns.
 
 3.3 Test and reset ports
 ------------------------
@@ -217,29 +230,35 @@ the north edge at 1/6, 1/2 and 5/6 of the width and two on the south edge at
 1/4 and 3/4. Each tap sits on the 3 um TopMetal1 strap of its net nearest
 that fraction, runs from the die edge to the core ring, and is the block's only
 ``VDD`` or ``VSS`` pin. The taps are listed below with the current that each
-carries at 1.25 times the peak-power workload (run 023). Centres are in um
+carries at 1.25 times the peak-power run's power, in run 025 and in run 023
+(release 1.4). The tap positions are those of release 1.4. Centres are in um
 from the lower left corner of the die, and the width is measured along the
 edge.
 
-====== ====== =========== =========== ====== ========= ============
-Rail   Edge   x           y           Width  Layer     Current (mA)
-====== ====== =========== =========== ====== ========= ============
-VDD    north  399.500     1,428.670   8.000  TopMetal2 21.91
-VDD    north  1,151.500   1,428.670   8.000  TopMetal2 21.70
-VDD    north  1,903.500   1,428.670   8.000  TopMetal2 20.39
-VDD    south  587.500     15.290      8.000  TopMetal2 29.37
-VDD    south  1,715.500   15.290      8.000  TopMetal2 28.05
-VSS    north  352.500     1,432.670   8.000  TopMetal2 21.89
-VSS    north  1,104.500   1,432.670   8.000  TopMetal2 22.61
-VSS    north  1,856.500   1,432.670   8.000  TopMetal2 20.42
-VSS    south  540.500     11.290      8.000  TopMetal2 28.90
-VSS    south  1,668.500   11.290      8.000  TopMetal2 27.57
-====== ====== =========== =========== ====== ========= ============
+====== ====== =========== =========== ====== ========= ============ ============
+Rail   Edge   x           y           Width  Layer     Run 025 (mA) Run 023 (mA)
+====== ====== =========== =========== ====== ========= ============ ============
+VDD    north  399.500     1,428.670   8.000  TopMetal2 32.73        21.91
+VDD    north  1,151.500   1,428.670   8.000  TopMetal2 34.83        21.70
+VDD    north  1,903.500   1,428.670   8.000  TopMetal2 32.30        20.39
+VDD    south  587.500     15.290      8.000  TopMetal2 44.50        29.37
+VDD    south  1,715.500   15.290      8.000  TopMetal2 41.52        28.05
+VSS    north  352.500     1,432.670   8.000  TopMetal2 32.83        21.89
+VSS    north  1,104.500   1,432.670   8.000  TopMetal2 36.02        22.61
+VSS    north  1,856.500   1,432.670   8.000  TopMetal2 31.91        20.42
+VSS    south  540.500     11.290      8.000  TopMetal2 44.02        28.90
+VSS    south  1,668.500   11.290      8.000  TopMetal2 41.10        27.57
+====== ====== =========== =========== ====== ========= ============ ============
 
 The VDD and VSS taps of one position stand a quarter of the strap pitch to
 either side of the nominal fraction, 47 um apart, because the TopMetal1
-straps of the two nets alternate. The five taps of each rail carry 121.4 mA
-in all, which is the run's 116.6 mW at 1.2 V times 1.25.
+straps of the two nets alternate. In run 025 the five taps of each rail carry
+185.9 mA in all, which is the sign-off run's 178.45 mW at 1.2 V times 1.25.
+Release 1.4 gave 121.4 mA from 116.56 mW. The rise comes from the sign-off
+power, which is now averaged over the workload's 20 lines only, with 5.12 mW
+added to each line-store bank because the peak-power run reads every bank
+each cycle (Inchworm-CCE specification, section 12). Trunks sized to the tap currents of
+release 1.4 must be checked again against these.
 
 5.2 IR drop and electromigration
 --------------------------------
@@ -247,48 +266,49 @@ in all, which is the run's 116.6 mW at 1.2 V times 1.25.
 The power report scales the sign-off run's static currents by 1.25 and judges
 every grid segment and via against 70% of the technology LEF's
 ``DCCURRENTDENSITY`` at 125 C, and the static drop of each rail against 2%.
-The drop at 1.25 times the run's power is given below (run 023).
+The drop at 1.25 times the run's power is given below (run 025).
 
 ====== ============ ======== =========== ======
 Rail   Drop (mV)    Drop     Limit       Result
 ====== ============ ======== =========== ======
-VDD    8.89         0.741%   2%          pass
-VSS    11.48        0.957%   2%          pass
+VDD    12.49        1.041%   2%          pass
+VSS    17.16        1.430%   2%          pass
 ====== ============ ======== =========== ======
 
 The 2% is the block's own share. The chip's trunks and bumps add their drop
 on top, so the top level must hold its share within the chip budget.
 
 The worst element of each layer is given below as its current over the
-allowed current, so that 1.000 stands at 70% of the LEF limit (run 023).
+allowed current, so that 1.000 stands at 70% of the LEF limit (run 025).
 
 ========== ======== ========
 Layer      VDD      VSS
 ========== ======== ========
-Metal1     0.388    0.405
-Via1       0.048    0.042
-Metal2     0.006    0.006
-Via2       0.048    0.042
+Metal1     0.515    0.669
+Via1       0.045    0.066
+Metal2     0.009    0.005
+Via2       0.045    0.066
 Metal3     0.001    0.001
-Via3       0.048    0.042
-Metal4     0.285    0.407
-Via4       0.090    0.094
-Metal5     0.348    0.550
-TopVia1    0.240    0.402
-TopMetal1  0.129    0.344
-TopVia2    0.203    0.183
-TopMetal2  0.328    0.091
+Via3       0.045    0.066
+Metal4     0.456    0.680
+Via4       0.142    0.154
+Metal5     0.552    0.908
+TopVia1    0.381    0.670
+TopMetal1  0.195    0.524
+TopVia2    0.315    0.279
+TopMetal2  0.497    0.139
 ========== ======== ========
 
 Every segment and via of both rails is under its allowance. The worst is
-the ``VSS`` Metal5 strap beside the middle north tap (0.550). The Metal1
-rails reached 1.745 of the allowance in run 014 with a TopMetal1 strap of
-each net every 94 um, and stay under 0.41 with one every 31.3 um (0.650 in
-run 022, at the pin finger of a tie cell where it crosses a ``VDD`` rail).
-Each supply tap lands on an 8 um TopMetal1 run 40 um past the core ring, with
-full via arrays where it crosses its own net, which brought the TopVia1
-arrays beside the ``VSS`` taps from 1.21 (run 009) to 0.40. The report is
-delivered with the block.
+the ``VSS`` Metal5 strap beside the middle north tap (0.908, 0.550 in
+release 1.4), which leaves a factor of 1.10 in current. The Metal1 rails
+reached 1.745 of the allowance in run 014 with a TopMetal1 strap of each net
+every 94 um. With one every 31.3 um they read 0.515 (``VDD``) and 0.669
+(``VSS``) in run 025, both on elements 0.26 um wide. Each supply tap lands on
+an 8 um TopMetal1 run 40 um past the core ring, with full via arrays where it
+crosses its own net, which brought the TopVia1 arrays beside the ``VSS`` taps
+from 1.21 (run 009) to 0.40 in release 1.4. At the power of run 025 they read
+0.670. The report is delivered with the block.
 
 6. Abstract
 ===========
@@ -312,13 +332,14 @@ carry).
 Each signal pin carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` (oxide
 model ``OXIDE1``, on the pin's layer), summed over the instance pins of the
 pin's net inside the block from the kit's cell and SRAM abstracts, 0 where
-there is none. The figures below come from the abstract of run 023.
+there is none. The figures below come from the abstract of run 025.
 
 =========================== ================================================
 Item                        Value
 =========================== ================================================
-Inputs with a diode         5 of 215 (``sg13g2_antennanp`` on the net), 111 in
-                            release 1.3, before each input buffer stood at its port
+Inputs with a diode         15 of 215 (``sg13g2_antennanp`` on the net), 5 in
+                            release 1.4 and 111 in release 1.3, before each input
+                            buffer stood at its port
 Input gate area             0.1092 to 2.1762 um2, the largest on ``clk``
 Output diffusion area       0.7068 um2 (``fb_out_data[0]``) to 1.4136 um2 (``scan_out[3]``)
 Gate area on outputs        0 on all 204, each output net holds only its driver
@@ -414,17 +435,17 @@ clock arrival at that corner with the port drivers of the constraints, and
 with ``set_propagated_clock [all_clocks]``, since the netlist holds the built
 tree. They need no helper of the sign-off tool. The mean arrivals are given in
 a comment. Each corner has its own reference pins, the same in every mode,
-as listed below (run 023).
+as listed below (run 025).
 
 ====== ========= ===================================================================
 Corner Clock     Reference pin
 ====== ========= ===================================================================
-slow   clk       ``u_engine.u_lattice.g_channel[0].vectors10[57]$_DFF_P_/CLK``
-slow   ring_clk  ``u_ring_node.remaining[9]$_SDFF_PP0_/CLK``
-typ    clk       ``u_config.channel_a_value[17]$_DFFE_PP_/CLK``
-typ    ring_clk  ``u_ring_node.remaining[9]$_SDFF_PP0_/CLK``
-fast   clk       ``u_config.south_value[7]$_DFFE_PP_/CLK``
-fast   ring_clk  ``u_ring_node.remaining[6]$_SDFF_PP0_/CLK``
+slow   clk       ``u_engine.g_tracking[1].u_tracking.carry15[13]$_DFF_P_/CLK``
+slow   ring_clk  ``u_ring_node.fetch_data[10]$_SDFFCE_PN0P_/CLK``
+typ    clk       ``u_engine.g_tracking[2].u_tracking.tracked[13]$_SDFF_PP0_/CLK``
+typ    ring_clk  ``u_command_fifo.memory[2][13]$_DFFE_PP_/CLK``
+fast   clk       ``u_engine.u_lattice.g_channel[1].select5[8]$_DFF_P_/CLK``
+fast   ring_clk  ``u_command_fifo.memory[5][3]$_DFFE_PP_/CLK``
 ====== ========= ===================================================================
 
 Read with the netlist and SPEF alone, each delivered SDC gives the sign-off
@@ -433,9 +454,10 @@ run's setup and hold slack of its mode and corner within 0.1 ps.
 Every delivered SDC, like the sign-off constraints of every mode, limits the
 transition to 1.2 ns on data and to 0.23 ns on clock paths
 (``set_max_transition -clock_path``), and sets the 0.05 pF output loads of
-section 3.2 (Inchworm-CCE specification, section 13.2). The block meets the
-limits with its data inputs driven by the drive 4 buffer and its clock ports
-by the drive 8 buffer of the constraints. Where the chip drives the block,
+section 3.2 (Inchworm-CCE specification, section 13.2). With its data inputs
+driven by the drive 4 buffer and its clock ports by the drive 8 buffer of the
+constraints, the block meets the data limit, and the clock-path limit at every
+pin but one (section 3.1). Where the chip drives the block,
 its own constraints must hold the input transition within 1.2 ns at every
 data input port and within 0.23 ns at ``clk`` and ``ring_clk`` at the slow
 corner, because the block's timing and its clock tree slew were judged only
@@ -454,22 +476,24 @@ netlists, since they load their nets.
 The block's own checks complement the sign-off run, which times every mode at
 the slow, typical and fast corners and checks DRC with the density rules,
 LVS, antennas, the grid and static IR drop at run power. The checks and what
-each covers are listed below, with the result of run 023. The last three run
+each covers are listed below, with the result of run 025. The last three run
 in ``make views``.
 
 ====================== ============================================================ ===========
-Check                  Covers                                                       Run 023
+Check                  Covers                                                       Run 025
 ====================== ============================================================ ===========
 scan flush             shift through every scan chain on the final netlist          pass
 four-state reset       no control output unknown after each reset (RTL)             pass
 TopMetal2 spacing      TM2.bR in straps, ring and taps                              pass
 taps                   five TopMetal2 taps per rail, three north and two south      pass
 macro drivers          every SRAM input driven by a register or a tie cell          pass
-clock report           skew, insertion and SRAM clock lead, and the slew at every   pass
+clock report           skew, insertion and SRAM clock lead, and the slew at every   fail
                        pin of both clock networks in every mode and corner
 IR and EM              section 5.2                                                  pass
-fill timing            setup, hold, slew, capacitance and fanout in every mode and  pass
+fill timing            setup, hold, slew, capacitance and fanout in every mode and  fail
                        corner with the fill grounded (section 9)
+port timing            a setup and a hold check of every port in some mode, mode    pass
+                       selects and asynchronous resets named
 constraints            each delivered SDC read with only the views and the kit's    pass
                        Liberty: no unknown command, no empty match, no
                        unconstrained endpoint, slack equal to sign-off's within
@@ -485,19 +509,23 @@ port budgets           setup, hold, output delay and output hold of every budget
 
 The clock report walks both clock networks from their ports through every
 cell, in one session for each mode and corner, and reads the slew at each of
-their 12,891 pins. It fails where a pin is over the mode's clock-path limit,
-where a pin has no slew or a register clock pin is not reached, and where the
-mean insertion or the spread breaks its bound (section 3.1). In run 023 the
-worst pin reads 0.210 ns at the slow corner, 0.168 ns at typical and
-0.141 ns at fast, the same in every mode, and the register clock pins reach
-at most 0.164 ns at slow. OpenSTA's ``report_check_types -max_slew`` lists
-no clock pin over the clock-path limit, even where one is, so a top-level
-check of that limit must read the pins itself.
+their 12,198 pins. It fails where a pin is over the mode's clock-path limit,
+where a pin has no slew or a register clock pin is not reached, where the
+mean insertion or the spread breaks its bound (section 3.1), and where the
+mean SRAM clock lead in ``func`` at the slow corner lies more than 0.2 ns
+from 0.7 ns. In run 025 the worst pin reads 0.240 ns at the slow corner
+(``mclk_south_west_buf/A``, the only pin over 0.23 ns), 0.186 ns at typical
+and 0.150 ns at fast, the same in every mode, and the register clock pins
+reach at most 0.154 ns at slow. The mean SRAM clock lead is 0.432 ns. The
+report therefore fails at the slow corner in every mode, on the pin and, in
+``func``, on the lead. Release 1.4 read 0.210 ns at its worst pin.
+OpenSTA's ``report_check_types -max_slew`` lists no clock pin over the
+clock-path limit, even where one is, so a top-level check of that limit must
+read the pins itself.
 
 Each check fails on a missing report section, an unread statement or a
 missing port, never passes on them, and was seen to fail on a broken input.
-The clock report failed on
-run 022's layout, with 34 pins over 0.23 ns at the slow corner (the worst
+The clock report failed on run 022's layout, with 34 pins over 0.23 ns at the slow corner (the worst
 0.673 ns at the ``ring_clk`` tree's root) and a spread of 0.475 ns. The fill
 timing check failed on the filled layout of run 017 (309 fF against 300 fF)
 and on that of the fourth ECO round (300.89 fF). The constraints check
@@ -523,19 +551,19 @@ Activ fill lies in the GDS only. Fill keeps 1.0 um from wires and pins on
 Metal1 and Metal4, 0.6 um on Metal2 and Metal3, 1.5 um on Metal5, 3.05 um on
 TopMetal1 and TopMetal2, 3 um in the margin between core and die edge, and
 1 um inside the die edge. Metal1 to Metal4 fill stays out of the SRAMs. The
-densities of run 023 are listed below, with those of run 017's unfilled
-layout.
+densities of run 025, from the sign-off run's density deck, are listed below
+with those of run 017's unfilled layout.
 
 ========== ========== ======== ==========
 Layer      Unfilled   Filled   Limits (%)
 ========== ========== ======== ==========
-Activ      28.89      38.77    35 to 55
-GatPoly    16.86      16.71    15 or more
-Metal1     26.28      36.30    35 to 60
-Metal2     17.83      37.59    35 to 60
-Metal3     23.63      37.52    35 to 60
-Metal4     19.38      39.54    35 to 60
-Metal5     17.43      37.17    35 to 60
+Activ      28.89      38.80    35 to 55
+GatPoly    16.86      16.70    15 or more
+Metal1     26.28      36.39    35 to 60
+Metal2     17.83      37.63    35 to 60
+Metal3     23.63      37.14    35 to 60
+Metal4     19.38      39.23    35 to 60
+Metal5     17.43      36.63    35 to 60
 TopMetal1  14.48      35.80    25 to 70
 TopMetal2  13.56      31.93    25 to 70
 ========== ========== ======== ==========
@@ -548,8 +576,8 @@ spacing 0.42 um, and the same rules on the layers above), where a fill piece
 cut from the free room is not a rectangle and narrows, or comes near another
 piece, at a corner. The fill is now cut as separate rectangles. On the filled
 layout of run 022 every extra deck ran (862 rules with the density rules, in
-5,576 s) and none found a marker. They were not run on the layout of
-run 023.
+5,576 s) and none found a marker. They were not run on the layouts of
+run 023 or run 025.
 
 The kit's extractor reads no fill of the database, so the sign-off run's
 parasitics and the delivered SPEF leave the fill out. The own check
@@ -564,46 +592,58 @@ to five now repair against that extraction before the fill is placed, and
 they swap no pins. A swapped pin's nets are timed on their Steiner estimate
 rather than on the filled extraction. In run 021 the swaps showed a gain at
 the estimate that the rerouted layout lost, and the check failed at
--0.117 ns. The figures of run 023 are given below, with the fill grounded,
+-0.117 ns. The figures of run 025 are given below, with the fill grounded,
 against the sign-off run without fill.
 
 ====== ====== ============== ============== ============== ==============
 Mode   Corner Setup, no fill Setup, fill    Hold, no fill  Hold, fill
 ====== ====== ============== ============== ============== ==============
-func   slow   +0.235         +0.103         +0.182         +0.239
-func   typ    +2.098         +2.088         +0.143         +0.163
-func   fast   +2.602         +2.597         +0.101         +0.101
-shift  slow   +1.581         +1.399         +0.182         +0.239
-shift  typ    +3.851         +3.757         +0.143         +0.163
-shift  fast   +5.114         +5.030         +0.101         +0.101
-mbist  slow   +0.235         +0.103         +0.182         +0.239
-mbist  typ    +2.098         +2.088         +0.143         +0.163
-mbist  fast   +2.602         +2.597         +0.101         +0.101
+func   slow   +0.143         -0.035         +0.185         +0.213
+func   typ    +2.161         +2.148         +0.132         +0.144
+func   fast   +2.641         +2.628         +0.095         +0.100
+shift  slow   +1.481         +1.322         +0.170         +0.183
+shift  typ    +3.739         +3.643         +0.130         +0.138
+shift  fast   +4.975         +4.915         +0.095         +0.100
+mbist  slow   +0.143         -0.035         +0.185         +0.213
+mbist  typ    +2.161         +2.148         +0.132         +0.144
+mbist  fast   +2.641         +2.628         +0.095         +0.100
 ====== ====== ============== ============== ============== ==============
 
-With the fill grounded every mode and corner meets setup and hold, and no
-pin is over its slew, capacitance or fanout limit, the 1.2 ns data
-transition limit included. The least capacitance slack is 0.299 fF at the
-slow corner (``LAT_2.u_macro/A_DOUT[12]``). The chip's timing of the block
-with the delivered SPEF and models therefore leaves out up to 0.131 ns of
-setup at the slow corner in ``func`` and ``mbist``, which the block keeps in
-hand (+0.103 ns with the fill grounded).
+With the fill grounded, setup misses by 0.035 ns at the slow corner in
+``func`` and ``mbist`` (TNS -0.069 ns), so the check fails. Every other mode
+and corner meets setup, every one meets hold, and no pin is over its slew,
+capacitance or fanout limit, the 1.2 ns data transition limit included. The
+least capacitance slack is 2.685 fF at the slow corner
+(``SHP_R.u_macro/A_DOUT[28]``). The chip's timing of the block with the
+delivered SPEF and models therefore leaves out up to 0.178 ns of setup at the
+slow corner in ``func`` and ``mbist``, more than the 0.143 ns that the block
+has at sign-off. Because grounded fill is an upper bound, the setup slack
+with the real, floating fill lies between -0.035 and +0.143 ns there, and it
+is not measured. Release 1.4 kept +0.103 ns with the fill grounded.
 
 10. Known limitations
 =====================
 
-The block is signed off (run 023, release 1.4). Its sign-off run gives
-SIGNOFF PASS with 28 checks, and the release run on the same database gives
-SIGNOFF PASS with 30, since it also compares the locked limits and holds the
-figures to the run table. The sign-off run's clone had no locked limits
-beside it, so its lock check compared nothing. Every own check passes. The
-limitations below remain.
+Release 1.5 (run 025) is not signed off. Release 1.4 (run 023) is the last
+release whose sign-off run gave SIGNOFF PASS. Run 025's sign-off run gives
+SIGNOFF FAIL. Of the 29 checks that ran, 28 pass, the lock check with the
+locked limits included, and the goals check fails on power, which is listed
+as pending with its figure and cause. Of the own checks, the clock report and
+fill timing fail and every other passes. The misses and the limitations that
+remain are listed below.
 
+- Power on the peak-power run is over its goal of 129 mW, which was set on
+  the average of the whole workload run of release 1.4 (section 5.1). The clock network's goal of 43 mW holds at 31.21 mW.
+- One clock tree pin is over the 0.23 ns clock-path limit at the slow corner
+  in every mode, and the mean SRAM clock lead lies outside its bound
+  (section 8).
+- With the fill grounded, setup misses at the slow corner in ``func`` and
+  ``mbist`` (section 9).
 - The delivered SPEF leaves the fill out, since the kit's extractor reads
   none. The fill is timed with every piece grounded, an upper bound (section
   9). No tool here extracts floating fill.
-- The kit's extra DRC rules were not run on the layout of run 023 (section
-  9).
+- The kit's extra DRC rules were not run on the layouts of run 023 or
+  run 025 (section 9).
 - OpenSTA's limit report does not judge the 0.23 ns clock-path limit, which
   only the block's own clock report measures (section 8).
 - The abstract carries no partial metal areas of the block's own wiring
