@@ -11,8 +11,11 @@ floorplan keeps the outline of the RTL freeze, and the fifth ECO round
 places the drive buffer of a net over its limit at the net's loads (run 024
 record). The RTL, the constraints and the sign-off configuration are those
 of run 024. The recorded figures are committed with this record (commit
-3266512), and ``make views`` and ``signoff run --release`` ran on that
-commit.
+3266512). On that commit ``make views`` wrote the 39 hand-off views in 794 s
+with the constraint, abstract, budget and power report checks passing, and
+``signoff run --release`` ended in SIGNOFF FAIL with 29 checks passed (the
+lock and the record included) and the open power goal failed, since a
+release admits no open item.
 
 The sign-off run ended in SIGNOFF FAIL with one item failed, the power goal,
 which stands in ``signoff/pending`` (SIGNOFF OPEN with that row)::

@@ -31,9 +31,12 @@ against 0.7 +/- 0.2 ns. The own check `fill-timing` also fails: with the
 fill grounded, an upper bound, setup reads -0.035 ns in `func` and `mbist` at
 the slow corner (+0.143 ns without the fill in the sign-off run). Every
 other sign-off check and own check passed.
-{VIEWS_RELEASE} Release 1.4 (run 023, built at 44b0149, record and views at
-3e6f409) remains the last signed-off release, with release 1.4's ring node
-and constraints. `runs/signoff.csv` holds run 025's figures.
+On the record commit 3266512 `make views` wrote the 39 hand-off views with
+their checks passing (the `mbist_en` arcs included), and `signoff run
+--release` ended in SIGNOFF FAIL on the open power goal alone (29 checks
+passed, the lock and the record included). Release 1.4 (run 023, built at
+44b0149, record and views at 3e6f409) remains the last signed-off release,
+with release 1.4's ring node and constraints. `runs/signoff.csv` holds run 025's figures.
 
 Release 1.5 repairs the ring node's read path, so that a fetch never shows
 an earlier request's result as ready and results no longer wait while this
@@ -153,7 +156,7 @@ the line-store reads.
 | Electromigration | under the allowance (70% of the LEF limit) at 1.25 x peak | worst 0.550 (VSS, Metal5) | worst 0.908 (VSS, Metal5); Metal1 0.515 (VDD), 0.669 (VSS) | `make ir-em` |
 | Memory BIST | passes on the final netlist | passes | passes | sign-off gatesim |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% and 97.4%; 30 of 30 and 20 of 20 | 99.1% and 97.8%; 30 of 30 and 20 of 20 | sign-off, CI |
-| Sign-off | SIGNOFF PASS | PASS, `--release` PASS, every own check | FAIL on the power goal alone (OPEN with `signoff/pending`){RELEASE_CELL}; clock report fails | sign-off |
+| Sign-off | SIGNOFF PASS | PASS, `--release` PASS, every own check | FAIL on the power goal alone (OPEN with `signoff/pending`), `--release` FAIL on that item; clock report and fill timing fail | sign-off |
 
 The read path, port timing and peak-power findings of release 1.4 are
 compared below (design review, section 7).
