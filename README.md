@@ -200,7 +200,8 @@ It runs the model's tests, the synthetic test of the IR and electromigration
 script, `signoff run signoff/cce.toml --only
 lock,design,bench,coverage,mutants`, synthesis, floorplan and global
 placement, the flow's log check, the floorplan and scan check, timing repair
-at placement, and `signoff run --early` on the placed database.
+at placement, the port timing check, and `signoff run --early` on the placed
+database.
 
 | Target | Result |
 |---|---|
@@ -224,6 +225,7 @@ at placement, and `signoff run --early` on the placed database.
 | `make check-tm2` | TopMetal2 spacing of the supply grid (5 um beside lines wider than 5 um over 50 um) |
 | `make taps` | the five TopMetal2 taps of each rail, with positions for the top level |
 | `make check-macro-drivers` | every macro input driven by a register without asynchronous reset, or a tie cell |
+| `make port-timing` | a setup and a hold check at every port in some sign-off mode (in CI on the placed design) |
 | `make clock-report` | clock skew, insertion delay, SRAM clock lead, the slew at every pin of the clock tree, the clock bounds and clock cells by kind, in every mode at every corner |
 | `make ir-em` | IR drop and electromigration of each rail at 1.25 times the sign-off run's power |
 | `make fill-timing` | every mode and corner of the final layout on its own extraction with the fill grounded |
