@@ -312,8 +312,12 @@ FILL_THREADS ?= 4
 # with the fill: a swapped pin's nets are timed on their Steiner estimate in
 # place of the filled extraction, which made the gain appear, while the path
 # kept a drive 1 XNOR placed 460 um from its load (157 fF, 1.65 ns). Without
-# swaps the repair has to size or buffer.
-FILL_ROUND_REPAIR = SKIP_PIN_SWAP=1
+# swaps the repair has to size or buffer. The nets that a round adds are
+# estimated without fill: the fifth round of run 025 built a buffer tree for
+# the BIST read enables that read +0.143 ns without fill and -0.035 ns with
+# it, and the grounded fill raised that layout's net capacitance by 6% on
+# average, so the estimate takes that share.
+FILL_ROUND_REPAIR = SKIP_PIN_SWAP=1 FILL_WIRE_SCALE=1.06
 FILL_ROUND_INPUTS = flow/eco.tcl flow/report_helpers.tcl flow/rebuffer_chains.tcl \
                     scripts/layout_fill.py scripts/fill_parasitics.tcl \
                     constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc

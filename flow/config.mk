@@ -130,11 +130,11 @@ export CTS_TRIM_SPREAD       = 0.35
 # under the constraints' clock-path limit of 0.23 ns by the routed tree's
 # margin.
 export CTS_TREE_SLEW         = 0.19
-# The lead is set at the placement estimate. With the platform's wire values
-# the routed lead came out 0.35 ns larger (run 008); with the fitted values
-# and no long wire in the branch, the estimate is aimed a little under the
-# plan's 0.7 ns.
-export MACRO_CLOCK_LEAD      = 0.6
+# The lead is set at the placement estimate, aimed at the plan's 0.7 ns. With
+# the fitted wire values the routed lead came out 0.05 ns under the estimate
+# (run 025), and an estimate of 0.52 ns at the foot of a 0.6 +/- 0.1 ns window
+# would leave it under the routed bound of 0.5 ns.
+export MACRO_CLOCK_LEAD      = 0.7
 export SKIP_CTS_REPAIR_TIMING = 1
 # Routed nets come out longer than the global route estimate, so repair keeps
 # margins on slack, slew and capacitance.

@@ -335,7 +335,7 @@ proc repeat_slow_nets {limit passes} {
         lappend placed [list $iterm $x $y $distance]
       }
       if {$reach <= 40.0} continue
-      set far [lmap item $placed { expr {[lindex $item 3] > $reach / 2.0 ? $item : [continue]} }]
+      set far [far_loads $placed]
       set x [expr {([tcl::mathop::+ {*}[lmap item $far { lindex $item 1 }]] / [llength $far] + $x0) / 2.0}]
       set y [expr {([tcl::mathop::+ {*}[lmap item $far { lindex $item 2 }]] / [llength $far] + $y0) / 2.0}]
       set master [[[$driver getInst] getMaster] getName]

@@ -233,7 +233,7 @@ foreach net [$block getNets] {
     set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
     lappend placed [list $iterm $x $y [expr {abs($x - $x0) + abs($y - $y0)}]]
   }
-  set far [lmap item $placed { expr {[lindex $item 3] > $reach / 2.0 ? $item : [continue]} }]
+  set far [far_loads $placed]
   set far_x [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 1 }]] / [llength $far]}]
   set far_y [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 2 }]] / [llength $far]}]
   set x [expr {($x0 + $far_x) / 2.0}]

@@ -18,8 +18,13 @@ set nominal {
 }
 set scales {slow 1.12 fast 0.88 typ 1.0}
 
+# The rounds that repair against the filled layout estimate the nets that
+# they change without fill. FILL_WIRE_SCALE raises the wire capacitance of
+# those estimates by the fill's share of it.
+set fill_scale [expr {[info exists ::env(FILL_WIRE_SCALE)] ? $::env(FILL_WIRE_SCALE) : 1.0}]
+
 foreach corner [sta::scenes] {
-  set scale  [expr {[dict exists $scales $corner] ? [dict get $scales $corner] : 1.0}]
+  set scale  [expr {([dict exists $scales $corner] ? [dict get $scales $corner] : 1.0) * $fill_scale}]
 
   # Metal1 and the top vias as the platform has them
   set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10

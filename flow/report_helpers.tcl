@@ -1,5 +1,5 @@
 # ==============================================================================
-# report_helpers.tcl : counts, slack tables and section checks for flow reports
+# report_helpers.tcl : report tables, section checks and tree net helpers
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -168,4 +168,23 @@ proc register_arrivals {scene} {
     }
   }
   return $found
+}
+
+# ------------------------------------------------------------------------------
+# Far loads of a tree net
+# ------------------------------------------------------------------------------
+# Items are {iterm x y distance} with the Manhattan distance from the driver.
+# The far loads are those over half the reach away that lie within half the
+# reach of the farthest load. A driver with loads on two opposite sides
+# otherwise gets its repeater at the centre of both, which is the driver's
+# own place, and further passes stack more repeaters there.
+proc far_loads {placed} {
+  set farthest [lindex [lsort -real -decreasing -index 3 $placed] 0]
+  lassign $farthest iterm far_x far_y reach
+  set far {}
+  foreach item $placed {
+    lassign $item iterm x y distance
+    if {$distance > $reach / 2.0 && abs($x - $far_x) + abs($y - $far_y) < $reach / 2.0} { lappend far $item }
+  }
+  return $far
 }
