@@ -891,7 +891,8 @@ from 6 to 800 ns and core periods from 4 to 40 ns, with resets of either
 domain at every point of a request's round trip. That review found no fault
 in the RTL. Rows R7 and R8 are weaknesses found on the way that this release
 leaves as they are, and rows R9 and R10 were found in the first build of the
-repaired RTL (run 024).
+repaired RTL (run 024). Rows R11 to R13 were found on run 025's layout and
+are covered by run 026 (release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -1006,3 +1007,37 @@ repaired RTL (run 024).
        beside the cell load nearest the centre of the net's loads when that
        centre lies over 100 um from the driver.
      - Run 025's sign-off ``electrical`` check.
+   * - R11
+     - high
+     - A tree net with loads on two opposite sides, such as the group
+       buffer of the north or south SRAM row between its pair buffers
+       about 600 um away on either side, had its repeater placed half way
+       to the centroid of both sides, which is the driver's own place. Four
+       passes stacked four drive 16 repeaters at each group buffer, which
+       added 0.4 ns to the SRAM branch and left ``mclk_south_west_buf/A``
+       at 0.240 ns against the 0.23 ns clock-path limit in run 025.
+     - The repeater passes of the tree stage and of the first ECO round
+       take as far loads only those within half the reach of the farthest
+       load, so each side gets a repeater of its own.
+     - Run 026's clock report: worst tree pin 0.229 ns at the slow corner;
+       the tree stage's report (0.189 ns at worst at the estimate).
+   * - R12
+     - medium
+     - The SRAM clock lead was set to 0.6 +/- 0.1 ns at the placement
+       estimate, and the routed lead comes out about 0.05 ns under the
+       estimate, so a lead set near the foot of that window ends under the
+       0.5 ns bound of the routed layout (0.432 ns in run 025, where the
+       stacked repeaters of row R11 had left no room for a delay cell).
+     - The lead is set to 0.7 +/- 0.1 ns at the estimate.
+     - Run 026's clock report: mean lead 0.554 ns, 0.49 to 0.69 ns.
+   * - R13
+     - medium
+     - The fill-aware ECO rounds time the nets that they add on the
+       estimate without fill. In run 025 the fifth round added two buffers
+       on the BIST read enable path, which crosses the die, and the path
+       read +0.143 ns without fill and -0.035 ns with the fill grounded.
+     - The nets that the fill-aware rounds add are estimated with 6% more
+       wire capacitance, the grounded fill's average share on run 025's
+       nets (specification, section 13.1).
+     - Run 026's ``make fill-timing``: +0.151 ns at the slow corner with
+       the fill grounded.

@@ -503,8 +503,9 @@ for each pair and one beside each SRAM, which drives its ``A_CLK`` and
 ``A_BIST_CLK``. Delay cells ahead of each early group's buffer first bring
 the four groups level, since the tree's repeaters reach the far groups only.
 Delay cells at the root of the branch then set the lead over the
-mean register arrival to about 0.6 ns at the placement estimate, measured
+mean register arrival to 0.7 +/- 0.1 ns at the placement estimate, measured
 again after repair, and the routed lead is 0.7 +/- 0.2 ns at the slow corner.
+The routed lead has come out about 0.05 ns under the estimate.
 
 The register tree is balanced by its structure. Each clock gate is copied
 once for each group of at most eight of its registers within 80 um, and the
@@ -525,6 +526,10 @@ clock port reaches its first tree buffer across the core. A drive 16 buffer
 therefore stands at each clock port, and every tree net whose slowest load
 reads over 0.19 ns at the slow corner estimate gets a repeater of its
 driver's kind half way to its far loads, in passes until none is over. The
+far loads are those over half the net's reach from the driver that lie
+within half the reach of the farthest load, so a net with loads on two
+opposite sides (an SRAM group buffer between its pairs) gets one repeater
+for each side in turn, never one at the driver itself. The
 router takes a tree net whose loads lie across a lattice bank from its
 driver round the bank through a street, since Metal2 and Metal4 are blocked
 over the SRAMs and Metal5 runs across, and the estimate does not see that.
@@ -665,7 +670,9 @@ constraints in turn. Its third, fourth and fifth rounds repair against the
 extraction of the filled layout, with every fill piece grounded, before the
 block's metal and active fill is placed. These three rounds swap no pins:
 a swap's nets are timed on their estimate in place of the filled
-extraction, so the gain that it shows is not there once they are rerouted. The flow constraints differ from the sign-off
+extraction, so the gain that it shows is not there once they are rerouted.
+The nets that these rounds add are estimated with 6% more wire capacitance,
+the average share of the grounded fill on run 025's routed nets. The flow constraints differ from the sign-off
 constraints as listed below, and no difference hides a path that sign-off
 times without the ECO stage seeing it.
 

@@ -11,35 +11,36 @@ worst over all modes and corners. Overflow is the total of global route. DRC
 is the count of the sign-off run's markers. Area is the synthesized cell
 area with macros.
 
-===== ========= ================== ========== ========== ========== ========= ===== ============
-Run   Commit    Stage reached      WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   Area (um2)
-===== ========= ================== ========== ========== ========== ========= ===== ============
-001   3ff0fa2   synthesis          \          \          \          \         \     1,550,244
-002   c74ff65   global route       -1.73      -207       \          8,032     \     1,550,244
-003   b97a4a6   placement          0.00       0.00       \          \         \     1,588,851
-004   9a3449e   global route       -0.21      -1.2       -0.275     0         \     1,601,838
-005   37e3fd2   clock tree         -0.34      -3.4       +0.030     \         \     1,601,838
-006   37e3fd2   global route       -0.28      -3.3       +0.027     0         \     1,601,838
-007   37e3fd2   GDS, sign-off      -3.55      -184.5     -1.54      0         2,371 1,601,838
-008   5ac4715   GDS, sign-off      -1.46      -22.4      -0.39      0         0     1,601,838
-009   b17acb2   GDS, sign-off      -1.84      -18.7      -0.28      0         0     1,601,838
-010   52e62d1   global route       -1.39 (1)  -55.2 (1)  \          0         \     1,601,838
-011   52e62d1   global route       -1.45 (1)  -80.5 (1)  \          0         \     1,601,838
-012   2d9971b   GDS, timing (2)    -0.168     -0.24      -0.113     0         \     1,601,838
-013   f910076   GDS, timing (2)    +0.008     0          -0.106     0         \     1,601,838
-014   34a1f4f   ECO, sign-off      -0.158     -0.27      +0.061     0         0     1,601,838
-015   c0cb968   ECO, sign-off (3)  +0.032     0          +0.061     0         0     1,601,838
-016   cad6c38   ECO, sign-off      -0.314     -0.69      +0.099     0         0     1,601,838
-017   108601c   ECO, sign-off      +0.120     0          +0.100     0         0     1,601,838
-018   ab271f0   fill, sign-off     +0.223 (4) 0          +0.100     0         0     1,601,838
-019   a978496   global route (5)   -0.227     -0.23      \          0         \     1,601,838
-020   73ad3e9   fill, sign-off     +0.092 (4) 0          +0.101     0         0     1,601,838
-021   a7fe8f1   fill, sign-off (6) +0.052 (4) 0          +0.101     0         0     1,601,838
-022   ebe9ef9   fill, sign-off (7) +0.268 (4) 0          +0.101     0         0     1,601,838
-023   44b0149   fill, sign-off     +0.235 (4) 0          +0.101     0         0     1,601,838
-024   08afe69   fill, sign-off (8) +0.305 (4) 0          +0.092     0         0     1,605,999
-025   1985bba   fill, sign-off (9) +0.143 (4) 0          +0.095     0         0     1,605,999
-===== ========= ================== ========== ========== ========== ========= ===== ============
+===== ========= =================== ========== ========== ========== ========= ===== ============
+Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   Area (um2)
+===== ========= =================== ========== ========== ========== ========= ===== ============
+001   3ff0fa2   synthesis           \          \          \          \         \     1,550,244
+002   c74ff65   global route        -1.73      -207       \          8,032     \     1,550,244
+003   b97a4a6   placement           0.00       0.00       \          \         \     1,588,851
+004   9a3449e   global route        -0.21      -1.2       -0.275     0         \     1,601,838
+005   37e3fd2   clock tree          -0.34      -3.4       +0.030     \         \     1,601,838
+006   37e3fd2   global route        -0.28      -3.3       +0.027     0         \     1,601,838
+007   37e3fd2   GDS, sign-off       -3.55      -184.5     -1.54      0         2,371 1,601,838
+008   5ac4715   GDS, sign-off       -1.46      -22.4      -0.39      0         0     1,601,838
+009   b17acb2   GDS, sign-off       -1.84      -18.7      -0.28      0         0     1,601,838
+010   52e62d1   global route        -1.39 (1)  -55.2 (1)  \          0         \     1,601,838
+011   52e62d1   global route        -1.45 (1)  -80.5 (1)  \          0         \     1,601,838
+012   2d9971b   GDS, timing (2)     -0.168     -0.24      -0.113     0         \     1,601,838
+013   f910076   GDS, timing (2)     +0.008     0          -0.106     0         \     1,601,838
+014   34a1f4f   ECO, sign-off       -0.158     -0.27      +0.061     0         0     1,601,838
+015   c0cb968   ECO, sign-off (3)   +0.032     0          +0.061     0         0     1,601,838
+016   cad6c38   ECO, sign-off       -0.314     -0.69      +0.099     0         0     1,601,838
+017   108601c   ECO, sign-off       +0.120     0          +0.100     0         0     1,601,838
+018   ab271f0   fill, sign-off      +0.223 (4) 0          +0.100     0         0     1,601,838
+019   a978496   global route (5)    -0.227     -0.23      \          0         \     1,601,838
+020   73ad3e9   fill, sign-off      +0.092 (4) 0          +0.101     0         0     1,601,838
+021   a7fe8f1   fill, sign-off (6)  +0.052 (4) 0          +0.101     0         0     1,601,838
+022   ebe9ef9   fill, sign-off (7)  +0.268 (4) 0          +0.101     0         0     1,601,838
+023   44b0149   fill, sign-off      +0.235 (4) 0          +0.101     0         0     1,601,838
+024   08afe69   fill, sign-off (8)  +0.305 (4) 0          +0.092     0         0     1,605,999
+025   1985bba   fill, sign-off (9)  +0.143 (4) 0          +0.095     0         0     1,605,999
+026   8a617b7   fill, sign-off (10) +0.309 (4) 0          +0.099     0         0     1,605,999
+===== ========= =================== ========== ========== ========== ========= ===== ============
 
 (1) The global route database measured again with the fitted wire values of
 run 012. Run 011 is commit 52e62d1 with the row order of run 009, built from
@@ -54,7 +55,7 @@ built at commit 464c306.
 (4) Without the fill, which the kit's extractor does not read. With every
 fill piece grounded, the project's own timing of the layout gives +0.118 ns
 in run 018, -0.087 ns in run 020, -0.117 ns in run 021, +0.111 ns in run
-022, +0.103 ns in run 023 and -0.035 ns in run 025.
+022, +0.103 ns in run 023, -0.035 ns in run 025 and +0.151 ns in run 026.
 
 (5) Candidate J of the clock network candidates, the one built as run 020,
 measured at global route. The other candidates are in its record.
@@ -74,6 +75,9 @@ repaired RTL (run 024 record).
 (9) Release 1.5. Sign-off failed on the power goal alone, which stands in
 ``signoff/pending``; the own clock report and fill timing fail (run 025
 record).
+
+(10) Release 1.6. Sign-off failed on the power goal alone, which stands in
+``signoff/pending``; every own check passes (run 026 record).
 
 Records:
 
@@ -120,11 +124,14 @@ Records:
   of the peak-power run against the whole-run average.
 - ``025_release.rst``: release 1.5, the repaired ring node in the frozen
   outline, and its figures against release 1.4.
+- ``026_release.rst``: release 1.6, the repeaters stacked on the SRAM
+  clock branch, the lead set at the estimate, the estimate of the nets that
+  the fill-aware rounds add, and its figures against release 1.5.
 
-``signoff.csv`` holds the figures of the sign-off run of run 025, written by
+``signoff.csv`` holds the figures of the sign-off run of run 026, written by
 ``signoff run --record`` in ``make signoff`` and committed with its record.
-Run 023's are in commit 3e6f409, run 022's in 69c6acd, and run 018's in
-14e7cb2.
+Run 025's are in commit 3266512, run 023's in 3e6f409, run 022's in 69c6acd,
+and run 018's in 14e7cb2.
 
-``layout.png`` is the final layout of run 025, drawn from its GDS by
+``layout.png`` is the final layout of run 026, drawn from its GDS by
 ``scripts/layout_picture.py``, as ``make picture`` does.

@@ -12,7 +12,7 @@ The block is flat, in IHP SG13G2 at 137.5 MHz (slow corner, 1.08 V, 125 C).
 
 ![Final layout](runs/layout.png)
 
-The final layout of run 025 (release 1.5), 2,256 x 1,444 um, drawn from its
+The final layout of run 026 (release 1.6), 2,256 x 1,444 um, drawn from its
 GDS: the north and south SRAM rows, the lattice cluster of eight banks with
 channels A and B and a 160 um street between the two banks of each row, and
 the placed cells and Metal2 to Metal5 routing of the west zone, the east
@@ -21,26 +21,24 @@ and active fill is in the GDS but not drawn.
 
 ## Status
 
-Release 1.5 (run 025, built at commit 1985bba, record and views at 3266512)
+Release 1.6 (run 026, built at commit 8a617b7, record and views at 3566633)
 is the current build, and it is not signed off. Its sign-off run failed on
-one item, the power goal, which stands in `signoff/pending` (178.45 mW
-against 129 mW), and its own clock report fails: one pin of the SRAM clock
-branch reads 0.240 ns against the 0.23 ns clock-path limit at the slow
-corner, and the SRAMs lead the register leaves by 0.432 ns on average
-against 0.7 +/- 0.2 ns. The own check `fill-timing` also fails: with the
-fill grounded, an upper bound, setup reads -0.035 ns in `func` and `mbist` at
-the slow corner (+0.143 ns without the fill in the sign-off run). Every
-other sign-off check and own check passed.
-On the record commit 3266512 `make views` wrote the 39 hand-off views with
-their checks passing (the `mbist_en` arcs included), and `signoff run
---release` ended in SIGNOFF FAIL on the open power goal alone (29 checks
-passed, the lock and the record included). Release 1.4 (run 023, built at
-44b0149, record and views at 3e6f409) remains the last signed-off release,
-with release 1.4's ring node and constraints. `runs/signoff.csv` holds run 025's figures.
+one item, the power goal, which stands in `signoff/pending` (178.53 mW
+against 129 mW), so it ends in SIGNOFF OPEN. Every other sign-off check and
+every own check passed, the clock report and `fill-timing` among them.
+On the record commit 3566633 `make views` wrote the 39 hand-off views with
+their checks passing, and `signoff run --release` ended in SIGNOFF FAIL on
+the open power goal alone (29 checks passed, the lock and the record
+included), since a release admits no open item.
+Release 1.4 (run 023, built at 44b0149, record and views at 3e6f409)
+remains the last signed-off release, with release 1.4's ring node and
+constraints. Release 1.5 (run 025, built at 1985bba) is superseded: it
+failed the own clock report and `fill-timing`. `runs/signoff.csv` holds run
+026's figures.
 
-Release 1.5 repairs the ring node's read path, so that a fetch never shows
-an earlier request's result as ready and results no longer wait while this
-node's fetches follow each other closely. It times `mbist_en` in `func` and
+Releases 1.5 and 1.6 repair the ring node's read path, so that a fetch
+never shows an earlier request's result as ready and results no longer wait
+while this node's fetches follow each other closely. They time `mbist_en` in `func` and
 `mbist`, holds every output to the specification's 50 fF in the sign-off,
 and takes the sign-off power over the workload's 20 lines with both
 line-store banks read on every cycle, as the requirements define the
@@ -50,7 +48,12 @@ peak-power run (design review, section 7). On that run the block draws
 the clock network's goal, the IR drop and the electromigration limits hold
 at the new power (worst electromigration 0.908 of the allowance, `VSS`
 Metal5). The floorplan now keeps the outline of the RTL freeze, which the
-first build of the repaired RTL (run 024) had grown.
+first build of the repaired RTL (run 024) had grown. Release 1.6 changes
+only the flow against release 1.5: tree repeaters go to one side of a net
+at a time, which release 1.5 had stacked on the SRAM clock branch, the SRAM
+clock lead is set at 0.7 ns at the placement estimate, and the fill-aware
+ECO rounds estimate the nets that they add with the fill's share of wire
+capacitance (run 026 record, design review rows R11 to R13).
 
 RTL freeze stands: the RTL is that of commit 11d2a13 with the ring node's
 read path repaired at d082ebc, and the outline is fixed with it (die 2,256.00
@@ -81,22 +84,19 @@ Closed:
   then three rounds without pin swaps on the extraction with the fill
   grounded), and metal and active fill cut as rectangles to the kit's fill
   rules
-- release 1.5 (run 025), apart from the open items below: setup +0.143 ns
-  and hold +0.095 ns in every mode and corner, every port timed in some
-  mode (`make port-timing`), clock pin slew 96 ps at typical, static IR
-  drop 1.14% at run power and 1.43% at 1.25 times, memory BIST on the final
-  netlist, scan flush through every chain, four-state reset check,
+- release 1.6 (run 026), apart from the power goal: setup +0.309 ns and
+  hold +0.099 ns in every mode and corner, setup +0.151 ns with the fill
+  grounded, every port timed in some mode (`make port-timing`), every clock
+  tree pin under 0.23 ns in every mode and corner (worst 0.229 ns), SRAM
+  clock lead 0.554 ns on average, clock pin slew 94 ps at typical, static
+  IR drop 1.13% at run power and 1.41% at 1.25 times, memory BIST on the
+  final netlist, scan flush through every chain, four-state reset check,
   TopMetal2 spacing, the ten taps, macro drivers, electromigration
 
 Open:
 
 - the power goal of 129 mW: the peak-power run draws 178.5 mW
   (`signoff/pending`)
-- fill timing of run 025: -0.035 ns setup (TNS -0.069 ns) in `func` and
-  `mbist` at the slow corner with the fill grounded
-- the clock report of run 025: `mclk_south_west_buf/A` at 0.240 ns against
-  0.23 ns at the slow corner, and the SRAM clock lead at 0.31 to 0.50 ns
-  (mean 0.432 ns) against 0.7 +/- 0.2 ns; hold at the SRAM pins passes
 - the tree stage's trim and repeaters work at the placement estimate, which
   does not see the routes round the lattice banks, so the first ECO round
   trims branches and adds repeaters on the extraction
@@ -121,47 +121,47 @@ check `fill-timing` times the layout with its fill.
 
 ## Targets and results
 
-Release 1.5 is run 025 (built at commit 1985bba, record at 3266512), and
+Release 1.6 is run 026 (built at commit 8a617b7, record at 3566633), and
 release 1.4 is run 023 (built at 44b0149, record at 3e6f409). Runs are
-described in [runs/runs.rst](runs/runs.rst), and run 025's sign-off figures
+described in [runs/runs.rst](runs/runs.rst), and run 026's sign-off figures
 are recorded in [runs/signoff.csv](runs/signoff.csv). Release 1.4's power,
 IR drop and electromigration are those of the whole workload run without
 the line-store reads.
 
-| Target | Specification | Release 1.4 (run 023) | Release 1.5 (run 025) | Source |
+| Target | Specification | Release 1.4 (run 023) | Release 1.6 (run 026) | Source |
 |---|---|---|---|---|
-| Core clock | 7.27 ns, setup at the slow corner in func and mbist | met, +0.235 ns without the fill, +0.103 ns with it grounded | +0.143 ns without the fill; -0.035 ns with it grounded: missed | sign-off, `make fill-timing` |
+| Core clock | 7.27 ns, setup at the slow corner in func and mbist | met, +0.235 ns without the fill, +0.103 ns with it grounded | +0.309 ns without the fill, +0.151 ns with it grounded | sign-off, `make fill-timing` |
 | Ring clock | 20 ns | met in every mode | met in every mode | sign-off |
-| Hold | met at every corner and mode | met, +0.101 ns | met, +0.095 ns | sign-off |
+| Hold | met at every corner and mode | met, +0.101 ns | met, +0.099 ns | sign-off |
 | Port timing | setup and hold at every port in some mode | `mbist_en` timed in no mode | every port; `test_mode` and `scan_en` select the mode, resets asynchronous | `make port-timing` |
 | Throughput | 137.5 Mpixel/s | 137.55 Mpixel/s | 137.55 Mpixel/s | sign-off goal |
-| Cells | about 31,000, without buffers | 31,006 at synthesis; 50,427 placed | 31,471 at synthesis; 50,766 placed | floorplan, sign-off |
-| Outline | about 1.6:1 at 52% utilization, fixed at RTL freeze | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um; 62.0% final | the same outline; 62.15% final | sign-off goal, floorplan check |
-| Signal layers | Metal1 to Metal5 | 4.40 m, 337,076 vias | 4.56 m, 342,343 vias | sign-off routing |
+| Cells | about 31,000, without buffers | 31,006 at synthesis; 50,427 placed | 31,471 at synthesis; 50,506 placed | floorplan, sign-off |
+| Outline | about 1.6:1 at 52% utilization, fixed at RTL freeze | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um; 62.0% final | the same outline; 62.02% final | sign-off goal, floorplan check |
+| Signal layers | Metal1 to Metal5 | 4.40 m, 337,076 vias | 4.55 m, 342,387 vias | sign-off routing |
 | Routing | no overflow, no violation | overflow 0, violations 0 | overflow 0, violations 0 | flow, sign-off |
 | DRC, LVS | clean | main and density rules clean, LVS clean; extra rules not run | main and density rules clean, LVS clean; extra rules not run | sign-off |
 | Supply taps | five TopMetal2 taps per rail | five per rail | five per rail, at the same positions | `make taps` |
 | Scan | eight chains within one flip-flop | flushed on the final netlist | flushed on the final netlist | `make scan-flush` |
 | Power | at most 129 mW in the peak-power run, typical | 116.6 mW (whole run) | 178.5 mW (20 lines, bank reads): missed | sign-off goal, `signoff/pending` |
-| Clock network power | at most 43 mW, same run | 30.2 mW | 31.2 mW | sign-off goal |
-| Data transition | at most 1.2 ns | 0 over, worst 1.065 ns at slow | 0 over, worst 1.141 ns at slow | sign-off electrical |
-| Clock tree transition | at most 0.23 ns at every tree pin, every mode and corner | 0 over, worst 0.210 ns | 1 over: 0.240 ns at `mclk_south_west_buf/A`, slow | `make clock-report` |
+| Clock network power | at most 43 mW, same run | 30.2 mW | 31.4 mW | sign-off goal |
+| Data transition | at most 1.2 ns | 0 over, worst 1.065 ns at slow | 0 over, worst 1.083 ns at slow | sign-off electrical (worst read on its slow extraction) |
+| Clock tree transition | at most 0.23 ns at every tree pin, every mode and corner | 0 over, worst 0.210 ns | 0 over, worst 0.229 ns | `make clock-report` |
 | Output load | 0.05 pF on each output interface | 0.05 pF, held to 10 fF by the sign-off | 0.05 pF, held to 50 fF by the sign-off | sign-off sdc, views |
-| `clk` mean insertion, slow | at most 3.2 ns | 2.714 ns (typ 1.759, fast 1.225) | 2.666 ns (typ 1.722, fast 1.194) | `make clock-report` |
-| `clk` register spread, slow | at most 0.45 ns over every register | 0.423 ns | 0.422 ns | `make clock-report` |
-| SRAM clock | about 0.7 ns ahead of the register leaves (0.5 to 0.9) | 0.65 ns at slow (0.57 to 0.72) | 0.43 ns at slow (0.31 to 0.50): missed | `make clock-report` |
-| Clock tree cells | reported by kind | 3,734 drivers | 3,360 drivers: 104 gates and 737 copies, 841 gate leaf buffers, 259 delay cells and 259 leaf buffers for ungated registers, 575 tree buffers (160 drive 16), 45 tree repeaters, 371 trim cells at the tree stage and 115 in the ECO | `make clock-report` |
-| Clock pin slew | 150 ps at typical | 105 ps | 96 ps | sign-off |
-| Static IR drop | under 2% at 1.25 x peak power (1.6% at peak) | 0.77% at run power; 0.74% (VDD) and 0.96% (VSS) at 1.25 times | 1.14% at run power; 1.04% (VDD) and 1.43% (VSS) at 1.25 times | sign-off, `make ir-em` |
-| Electromigration | under the allowance (70% of the LEF limit) at 1.25 x peak | worst 0.550 (VSS, Metal5) | worst 0.908 (VSS, Metal5); Metal1 0.515 (VDD), 0.669 (VSS) | `make ir-em` |
+| `clk` mean insertion, slow | at most 3.2 ns | 2.714 ns (typ 1.759, fast 1.225) | 2.658 ns (typ 1.719, fast 1.196) | `make clock-report` |
+| `clk` register spread, slow | at most 0.45 ns over every register | 0.423 ns | 0.426 ns | `make clock-report` |
+| SRAM clock | about 0.7 ns ahead of the register leaves (0.5 to 0.9) | 0.65 ns at slow (0.57 to 0.72) | 0.55 ns at slow (0.49 to 0.69) | `make clock-report` |
+| Clock tree cells | reported by kind | 3,734 drivers | 3,394 drivers: 104 gates and 737 copies, 841 gate leaf buffers, 259 delay cells and 259 leaf buffers for ungated registers, 575 tree buffers (160 drive 16), 40 tree repeaters, 387 trim cells at the tree stage and 141 in the ECO | `make clock-report` |
+| Clock pin slew | 150 ps at typical | 105 ps | 94 ps | sign-off |
+| Static IR drop | under 2% at 1.25 x peak power (1.6% at peak) | 0.77% at run power; 0.74% (VDD) and 0.96% (VSS) at 1.25 times | 1.13% at run power; 1.06% (VDD) and 1.41% (VSS) at 1.25 times | sign-off, `make ir-em` |
+| Electromigration | under the allowance (70% of the LEF limit) at 1.25 x peak | worst 0.550 (VSS, Metal5) | worst 0.908 (VSS, Metal5); Metal1 0.486 (VDD), 0.643 (VSS) | `make ir-em` |
 | Memory BIST | passes on the final netlist | passes | passes | sign-off gatesim |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% and 97.4%; 30 of 30 and 20 of 20 | 99.1% and 97.8%; 30 of 30 and 20 of 20 | sign-off, CI |
-| Sign-off | SIGNOFF PASS | PASS, `--release` PASS, every own check | FAIL on the power goal alone (OPEN with `signoff/pending`), `--release` FAIL on that item; clock report and fill timing fail | sign-off |
+| Sign-off | SIGNOFF PASS | PASS, `--release` PASS, every own check | FAIL on the power goal alone (OPEN with `signoff/pending`), `--release` FAIL on that item; every own check passes | sign-off |
 
 The read path, port timing and peak-power findings of release 1.4 are
 compared below (design review, section 7).
 
-| Figure | Release 1.4 (run 023, 44b0149) | Target | Release 1.5 (run 025, 1985bba) |
+| Figure | Release 1.4 (run 023, 44b0149) | Target | Release 1.6 (run 026, 8a617b7) |
 |---|---|---|---|
 | fetch after an unfetched result and a new read request | `READY` 1 with the earlier result | `READY` 0, or 1 with the new result | as required (`ring_read`) |
 | fetches of this node back to back | `READY` never 1 | `READY` 1 from 24 cycles on | as required (`ring_read`) |
