@@ -22,12 +22,14 @@ Clocks              ``clk`` 7.27 ns, ``ring_clk`` 20 ns
 Supply              1.2 V, one domain (``VDD``, ``VSS``)
 =================== =======================================
 
-Figures come from run 025, the build of release 1.5: ``make signoff`` at
-commit 1985bba, its sign-off run and own checks, the sign-off figures as
-recorded at commit 3266512, and the views written from its final database on
-that commit. Release 1.5 is not signed off (section 10). Figures of release
-1.4 (run 023, commit 44b0149) are named as such where a chip built to that
-release must change.
+Figures come from run 026, the build of release 1.6: ``make signoff`` at
+commit 8a617b7, its sign-off run and own checks, the sign-off figures as
+recorded at commit 3566633, and the views written from its final database on
+that commit. Release 1.6 is not signed off (section 10). It has the RTL and
+constraints of release 1.5 and a new layout, so its clock insertion, model
+arrivals, port margins and supply currents differ. Figures of release 1.5
+(run 025, commit 1985bba) and release 1.4 (run 023, commit 44b0149) are named
+as such where a chip built to that release must change.
 
 2. Pins
 =======
@@ -39,7 +41,7 @@ at the same heights, so the chip-level bus runs straight through the block
 between the DRAM controller on the east and the scaler on the west. The table
 below gives each group with its clock and its budget outside the block
 (section 3.2). Positions are pin centres in um from the lower left corner of
-the die, run 025 (the same in every release since run 014).
+the die, run 026 (the same in every release since run 014).
 
 =========================================== ===== ===== ================= ========= ==========
 Ports                                       Pins  Edge  Position          Clock     Budget
@@ -75,56 +77,78 @@ synchronized. In ``shift`` mode both clocks run at 40 ns on one waveform.
 The insertion delay from the clock port to the registers is given below, from
 the clock report of the final layout with the sign-off run's parasitics, as
 the rising-edge arrival midway between early and late, with the drive 8
-buffer of the constraints at the port (run 025, the same in every mode). The
-SRAM clock pins are fed 0.312 to 0.506 ns ahead of the registers at the slow
-corner (0.57 to 0.72 ns in release 1.4) and are not in the table.
+buffer of the constraints at the port (run 026, the same in every mode). The
+SRAM clock pins are fed 0.492 to 0.689 ns ahead of the registers at the slow
+corner (0.312 to 0.506 ns in release 1.5 and 0.57 to 0.72 ns in release 1.4)
+and are not in the table.
 
 ======== ====== ========= ========= =========
 Clock    Corner Min (ns)  Mean (ns) Max (ns)
 ======== ====== ========= ========= =========
-clk      slow   2.538     2.666     2.960
-clk      typ    1.631     1.722     1.927
-clk      fast   1.122     1.194     1.346
-ring_clk slow   3.014     3.087     3.264
-ring_clk typ    1.866     1.914     2.032
-ring_clk fast   1.230     1.263     1.346
+clk      slow   2.544     2.658     2.970
+clk      typ    1.637     1.719     1.932
+clk      fast   1.129     1.196     1.346
+ring_clk slow   3.059     3.133     3.309
+ring_clk typ    1.892     1.939     2.056
+ring_clk fast   1.247     1.278     1.360
 ======== ====== ========= ========= =========
 
 Port budgets count from the mean register arrival that the timing models
-carry, without a driver at the port and with the derates: 2.619, 1.694 and
-1.178 ns for ``clk`` and 3.047, 1.892 and 1.251 ns for ``ring_clk`` at the
-slow, typical and fast corners (run 025, the same in every mode).
+carry, without a driver at the port and with the derates, the same in every
+mode. The arrivals of release 1.6 (run 026) are listed below with those of
+releases 1.5 and 1.4.
+
+======== ======= ========= ========= =========
+Clock    Release Slow (ns) Typ (ns)  Fast (ns)
+======== ======= ========= ========= =========
+clk      1.4     2.667     1.732     1.209
+clk      1.5     2.619     1.694     1.178
+clk      1.6     2.613     1.693     1.180
+ring_clk 1.4     2.567     1.627     1.111
+ring_clk 1.5     3.047     1.892     1.251
+ring_clk 1.6     3.088     1.914     1.265
+======== ======= ========= ========= =========
 
 Each clock tree starts at a drive 16 buffer beside its port, and a tree net
 that reads slow at the tree stage or on the first ECO round's extraction gets
-a repeater half way to its far loads (45 buffers in run 025, the two at the
+a repeater half way to its far loads (40 buffers in run 026, the two at the
 ports included), to hold every pin of both trees within the 0.23 ns
-clock-path limit. In run 025 one pin, the input of the SRAM clock branch
-buffer ``mclk_south_west_buf``, is over that limit at the slow corner in
-every mode, and the clock report fails (section 8). No branch is held early.
-The eight ``clk`` branches that release 1.1 held early (Inchworm-CCE
-specification, section 10) are trimmed like every other, and the ECO raises
-a branch only where it lies more than 0.30 ns ahead of the latest register.
+clock-path limit. The far loads are those beyond half the distance to the
+farthest load and near that load, so a net with loads on two opposite sides
+of its driver gets its repeater towards one side. In release 1.5 the
+repeaters of the north and south SRAM group nets were stacked at their
+driver, and the input of the SRAM clock branch buffer
+``mclk_south_west_buf`` was over the limit at the slow corner. In run 026
+every pin is within it, the worst at 0.229 ns at the slow corner (section
+8). No branch is held early. The eight ``clk`` branches that release 1.1
+held early (Inchworm-CCE specification, section 10) are trimmed like every
+other, and the ECO raises a branch only where it lies more than 0.30 ns
+ahead of the latest register.
 At the slow corner the clock report holds the mean ``clk`` register
 insertion under 3.2 ns and the spread over every register under 0.45 ns.
-Run 025 is within both, with a spread of 0.422 ns. The top-level clock tree
+Run 026 is within both, with a spread of 0.426 ns. The top-level clock tree
 must deliver its own registers that talk to the block at the models' mean
 arrival, within the port skew that the budgets leave.
 
-The ``clk`` insertion of release 1.5 (run 025, commit 1985bba) is lower than
-that of release 1.4 (run 023, commit 44b0149) by 0.048, 0.037 and 0.031 ns
-at the slow, typical and fast corners (a mean of 2.666 against 2.714 ns at
-slow). The ``ring_clk`` insertion is higher by 0.486, 0.268 and 0.142 ns
-(3.087 against 2.601 ns at slow). Release 1.3 had a ``clk`` mean of
-2.321 ns at the slow corner (run 022, commit ebe9ef9), and releases 1.1 and
-1.2 had 3.65 ns (run 017, commit 108601c) and 3.647 ns (run 018). In the
-models the ``clk`` arrival moves from 2.667, 1.732 and 1.209 ns in release
-1.4 to 2.619, 1.694 and 1.178 ns, and the ``ring_clk`` arrival from 2.567,
-1.627 and 1.111 ns to 3.047, 1.892 and 1.251 ns. A chip built to an earlier
-release must be balanced again to the model arrivals of release 1.5, because
-every port budget counts from them. Balanced to release 1.4, the block's
-``clk`` registers would be clocked up to 0.048 ns earlier and its
-``ring_clk`` registers up to 0.48 ns later than the chip expects.
+The mean ``clk`` insertion of release 1.6 (run 026, commit 8a617b7) differs
+from that of release 1.5 (run 025, commit 1985bba) by -0.008, -0.003 and
++0.002 ns at the slow, typical and fast corners (2.658 against 2.666 ns at
+slow), and the ``ring_clk`` insertion is higher by 0.046, 0.025 and 0.015 ns
+(3.133 against 3.087 ns at slow). Against release 1.4 (run 023, commit
+44b0149) the ``clk`` insertion is lower by 0.056, 0.040 and 0.029 ns (2.658
+against 2.714 ns at slow) and the ``ring_clk`` insertion higher by 0.532,
+0.293 and 0.157 ns (3.133 against 2.601 ns at slow). Release 1.3 had a
+``clk`` mean of 2.321 ns at the slow corner (run 022, commit ebe9ef9), and
+releases 1.1 and 1.2 had 3.65 ns (run 017, commit 108601c) and 3.647 ns
+(run 018).
+
+A chip built to an earlier release must be balanced again to the model
+arrivals of release 1.6, because every port budget counts from them.
+Balanced to release 1.5, the block's ``clk`` registers would be clocked
+between 0.006 ns earlier and 0.002 ns later, and its ``ring_clk`` registers
+up to 0.041 ns later, than the chip expects. Balanced to release 1.4, the
+``clk`` registers would be clocked up to 0.054 ns earlier and the
+``ring_clk`` registers up to 0.521 ns later.
 
 3.2 Port budgets
 ----------------
@@ -141,10 +165,10 @@ the timing models meet the budget *B* when:
 - early clock-to-output delay >= *L* + 0.05 ns,
 
 with the output delays read at the pin's own capacitance plus the load of
-the constraints. Release 1.5, like release 1.4, sets 0.05 pF on each output
-interface (``pix_out_*``, ``fb_out_*``, ``ring_out_*``, and ``scan_out*``
-with ``mbist_done`` and ``mbist_fail``), where release 1.3 set 10 fF on every
-output. The load index of the models' output tables follows the output
+the constraints. Release 1.6, like releases 1.4 and 1.5, sets 0.05 pF on
+each output interface (``pix_out_*``, ``fb_out_*``, ``ring_out_*``, and
+``scan_out*`` with ``mbist_done`` and ``mbist_fail``), where release 1.3 set
+10 fF on every output. The load index of the models' output tables follows the output
 driver. It runs from 0.001 pF to 0.3 pF on ``pix_out_*`` and every
 ``ring_out_*`` port, to 0.6 pF on ``fb_out_*``, three of the eight
 ``scan_out`` ports and the two BIST outputs, and to 1.2 pF on the other five
@@ -152,7 +176,7 @@ driver. It runs from 0.001 pF to 0.3 pF on ``pix_out_*`` and every
 reads *P*, *U*, *B*, the load of each output port and the case analysis of
 each mode from that mode's constraints. ``func`` and ``mbist`` share their budgets, and ``shift`` gives
 the scan ports 10 ns at a 40 ns period. The margins below, in ns, are those
-of the worst port of each group in ``func`` (run 025). The hold columns give
+of the worst port of each group in ``func`` (run 026). The hold columns give
 the room left for the chip's own hold, on inputs the allowed hold less the
 model's, on outputs the early clock-to-output less the bound.
 
@@ -160,28 +184,33 @@ model's, on outputs the early clock-to-output less the bound.
 Group     Ports Budget Setup  Setup  Setup  Hold   Hold   Hold
                        slow   typ    fast   slow   typ    fast
 ========= ===== ====== ====== ====== ====== ====== ====== ======
-pixel in  39    2.9    2.679  3.269  3.580  0.653  0.388  0.247
-pixel out 33    3.3    2.520  2.999  3.272  0.574  0.321  0.188
-bus in    144   3.6    1.484  2.287  2.722  0.565  0.285  0.139
-bus out   144   3.6    1.895  2.514  2.856  0.654  0.367  0.213
-ring in   17    9.0    8.771  9.435  9.788  0.743  0.447  0.280
-ring out  17    9.0    8.850  9.466  9.817  0.531  0.290  0.163
-scan in   8     3.6    14.064 14.749 15.108 0.575  0.356  0.225
-scan out  8     3.6    1.436  2.168  2.591  0.723  0.428  0.257
-BIST in   1     3.6    1.947  2.536  2.853  1.001  0.583  0.352
-BIST out  2     3.6    2.138  2.671  2.966  0.719  0.391  0.224
+pixel in  39    2.9    2.600  3.211  3.535  0.670  0.401  0.256
+pixel out 33    3.3    2.494  2.986  3.266  0.581  0.323  0.187
+bus in    144   3.6    1.440  2.268  2.702  0.550  0.294  0.150
+bus out   144   3.6    1.895  2.517  2.863  0.679  0.385  0.225
+ring in   17    9.0    8.829  9.467  9.805  0.736  0.444  0.285
+ring out  17    9.0    8.875  9.481  9.825  0.538  0.293  0.164
+scan in   8     3.6    14.067 14.768 15.128 0.479  0.279  0.166
+scan out  8     3.6    1.493  2.206  2.612  0.662  0.380  0.223
+BIST in   1     3.6    1.981  2.551  2.862  0.972  0.571  0.346
+BIST out  2     3.6    2.196  2.704  2.986  0.665  0.359  0.203
 ========= ===== ====== ====== ====== ====== ====== ====== ======
 
 The BIST in row is ``mbist_en``, which release 1.4 did not time. The least
-output hold margin of run 025 is 0.163 ns (``ring_out_*`` at the fast
+output hold margin of run 026 is 0.164 ns (``ring_out_*`` at the fast
 corner), so a chip register that captures those outputs may be clocked at
-most 0.163 ns after the mean ``ring_clk`` arrival, its own hold time
-included. For ``pix_out_*`` the bound is 0.188 ns after the mean ``clk``
-arrival. Release 1.4 had its least output hold margin on ``pix_out_*``, at
-0.155 ns. Against release 1.4 (run 023) the hold margins of bus in fell
-most, from 0.886, 0.501 and 0.291 ns to 0.565, 0.285 and 0.139 ns, and those
-of ring out fell from 0.626, 0.351 and 0.201 ns to 0.531, 0.290 and
-0.163 ns. Every setup margin moved by less than 0.25 ns.
+most 0.164 ns after the mean ``ring_clk`` arrival, its own hold time
+included. For ``pix_out_*`` the bound is 0.187 ns after the mean ``clk``
+arrival. Release 1.5 had 0.163 and 0.188 ns there, and release 1.4 had its
+least output hold margin on ``pix_out_*``, at 0.155 ns. Against release 1.5
+(run 025) every setup margin moved by less than 0.08 ns and every hold
+margin by less than 0.1 ns. The hold margins of scan in fell most, from
+0.575, 0.356 and 0.225 ns to 0.479, 0.279 and 0.166 ns, and those of
+scan out fell from 0.723, 0.428 and 0.257 ns to 0.662, 0.380 and 0.223 ns.
+Against release 1.4 (run 023) the hold margins of bus in fell most, from
+0.886, 0.501 and 0.291 ns to 0.550, 0.294 and 0.150 ns, and those of ring out
+fell from 0.626, 0.351 and 0.201 ns to 0.538, 0.293 and 0.164 ns. Every
+setup margin moved by less than 0.25 ns.
 
 3.3 Test and reset ports
 ------------------------
@@ -230,31 +259,32 @@ the north edge at 1/6, 1/2 and 5/6 of the width and two on the south edge at
 1/4 and 3/4. Each tap sits on the 3 um TopMetal1 strap of its net nearest
 that fraction, runs from the die edge to the core ring, and is the block's only
 ``VDD`` or ``VSS`` pin. The taps are listed below with the current that each
-carries at 1.25 times the peak-power run's power, in run 025 and in run 023
+carries at 1.25 times the peak-power run's power, in run 026 and in run 023
 (release 1.4). The tap positions are those of release 1.4. Centres are in um
 from the lower left corner of the die, and the width is measured along the
 edge.
 
 ====== ====== =========== =========== ====== ========= ============ ============
-Rail   Edge   x           y           Width  Layer     Run 025 (mA) Run 023 (mA)
+Rail   Edge   x           y           Width  Layer     Run 026 (mA) Run 023 (mA)
 ====== ====== =========== =========== ====== ========= ============ ============
-VDD    north  399.500     1,428.670   8.000  TopMetal2 32.73        21.91
+VDD    north  399.500     1,428.670   8.000  TopMetal2 32.76        21.91
 VDD    north  1,151.500   1,428.670   8.000  TopMetal2 34.83        21.70
-VDD    north  1,903.500   1,428.670   8.000  TopMetal2 32.30        20.39
-VDD    south  587.500     15.290      8.000  TopMetal2 44.50        29.37
+VDD    north  1,903.500   1,428.670   8.000  TopMetal2 32.31        20.39
+VDD    south  587.500     15.290      8.000  TopMetal2 44.53        29.37
 VDD    south  1,715.500   15.290      8.000  TopMetal2 41.52        28.05
-VSS    north  352.500     1,432.670   8.000  TopMetal2 32.83        21.89
+VSS    north  352.500     1,432.670   8.000  TopMetal2 32.85        21.89
 VSS    north  1,104.500   1,432.670   8.000  TopMetal2 36.02        22.61
 VSS    north  1,856.500   1,432.670   8.000  TopMetal2 31.91        20.42
-VSS    south  540.500     11.290      8.000  TopMetal2 44.02        28.90
-VSS    south  1,668.500   11.290      8.000  TopMetal2 41.10        27.57
+VSS    south  540.500     11.290      8.000  TopMetal2 44.06        28.90
+VSS    south  1,668.500   11.290      8.000  TopMetal2 41.11        27.57
 ====== ====== =========== =========== ====== ========= ============ ============
 
 The VDD and VSS taps of one position stand a quarter of the strap pitch to
 either side of the nominal fraction, 47 um apart, because the TopMetal1
-straps of the two nets alternate. In run 025 the five taps of each rail carry
-185.9 mA in all, which is the sign-off run's 178.45 mW at 1.2 V times 1.25.
-Release 1.4 gave 121.4 mA from 116.56 mW. The rise comes from the sign-off
+straps of the two nets alternate. In run 026 the five taps of each rail carry
+186.0 mA in all, which is the sign-off run's 178.53 mW at 1.2 V times 1.25.
+Release 1.5 gave 185.9 mA from 178.45 mW, within 0.04 mA at every tap, and
+release 1.4 gave 121.4 mA from 116.56 mW. The rise comes from the sign-off
 power, which is now averaged over the workload's 20 lines only, with 5.12 mW
 added to each line-store bank because the peak-power run reads every bank
 each cycle (Inchworm-CCE specification, section 12). Trunks sized to the tap currents of
@@ -266,48 +296,48 @@ release 1.4 must be checked again against these.
 The power report scales the sign-off run's static currents by 1.25 and judges
 every grid segment and via against 70% of the technology LEF's
 ``DCCURRENTDENSITY`` at 125 C, and the static drop of each rail against 2%.
-The drop at 1.25 times the run's power is given below (run 025).
+The drop at 1.25 times the run's power is given below (run 026).
 
 ====== ============ ======== =========== ======
 Rail   Drop (mV)    Drop     Limit       Result
 ====== ============ ======== =========== ======
-VDD    12.49        1.041%   2%          pass
-VSS    17.16        1.430%   2%          pass
+VDD    12.69        1.058%   2%          pass
+VSS    16.90        1.409%   2%          pass
 ====== ============ ======== =========== ======
 
 The 2% is the block's own share. The chip's trunks and bumps add their drop
 on top, so the top level must hold its share within the chip budget.
 
 The worst element of each layer is given below as its current over the
-allowed current, so that 1.000 stands at 70% of the LEF limit (run 025).
+allowed current, so that 1.000 stands at 70% of the LEF limit (run 026).
 
 ========== ======== ========
 Layer      VDD      VSS
 ========== ======== ========
-Metal1     0.515    0.669
-Via1       0.045    0.066
-Metal2     0.009    0.005
-Via2       0.045    0.066
+Metal1     0.486    0.643
+Via1       0.045    0.067
+Metal2     0.007    0.008
+Via2       0.045    0.067
 Metal3     0.001    0.001
-Via3       0.045    0.066
-Metal4     0.456    0.680
-Via4       0.142    0.154
+Via3       0.045    0.067
+Metal4     0.457    0.680
+Via4       0.143    0.154
 Metal5     0.552    0.908
 TopVia1    0.381    0.670
-TopMetal1  0.195    0.524
-TopVia2    0.315    0.279
+TopMetal1  0.195    0.525
+TopVia2    0.315    0.280
 TopMetal2  0.497    0.139
 ========== ======== ========
 
 Every segment and via of both rails is under its allowance. The worst is
-the ``VSS`` Metal5 strap beside the middle north tap (0.908, 0.550 in
-release 1.4), which leaves a factor of 1.10 in current. The Metal1 rails
+the ``VSS`` Metal5 strap beside the middle north tap (0.908, as in release
+1.5, and 0.550 in release 1.4), which leaves a factor of 1.10 in current. The Metal1 rails
 reached 1.745 of the allowance in run 014 with a TopMetal1 strap of each net
-every 94 um. With one every 31.3 um they read 0.515 (``VDD``) and 0.669
-(``VSS``) in run 025, both on elements 0.26 um wide. Each supply tap lands on
+every 94 um. With one every 31.3 um they read 0.486 (``VDD``) and 0.643
+(``VSS``) in run 026, both on elements 0.26 um wide. Each supply tap lands on
 an 8 um TopMetal1 run 40 um past the core ring, with full via arrays where it
 crosses its own net, which brought the TopVia1 arrays beside the ``VSS`` taps
-from 1.21 (run 009) to 0.40 in release 1.4. At the power of run 025 they read
+from 1.21 (run 009) to 0.40 in release 1.4. At the power of run 026 they read
 0.670. The report is delivered with the block.
 
 6. Abstract
@@ -332,14 +362,14 @@ carry).
 Each signal pin carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` (oxide
 model ``OXIDE1``, on the pin's layer), summed over the instance pins of the
 pin's net inside the block from the kit's cell and SRAM abstracts, 0 where
-there is none. The figures below come from the abstract of run 025.
+there is none. The figures below come from the abstract of run 026.
 
 =========================== ================================================
 Item                        Value
 =========================== ================================================
-Inputs with a diode         15 of 215 (``sg13g2_antennanp`` on the net), 5 in
-                            release 1.4 and 111 in release 1.3, before each input
-                            buffer stood at its port
+Inputs with a diode         23 of 215 (``sg13g2_antennanp`` on the net), 15 in
+                            release 1.5, 5 in release 1.4 and 111 in release 1.3,
+                            before each input buffer stood at its port
 Input gate area             0.1092 to 2.1762 um2, the largest on ``clk``
 Output diffusion area       0.7068 um2 (``fb_out_data[0]``) to 1.4136 um2 (``scan_out[3]``)
 Gate area on outputs        0 on all 204, each output net holds only its driver
@@ -435,17 +465,17 @@ clock arrival at that corner with the port drivers of the constraints, and
 with ``set_propagated_clock [all_clocks]``, since the netlist holds the built
 tree. They need no helper of the sign-off tool. The mean arrivals are given in
 a comment. Each corner has its own reference pins, the same in every mode,
-as listed below (run 025).
+as listed below (run 026).
 
 ====== ========= ===================================================================
 Corner Clock     Reference pin
 ====== ========= ===================================================================
-slow   clk       ``u_engine.g_tracking[1].u_tracking.carry15[13]$_DFF_P_/CLK``
-slow   ring_clk  ``u_ring_node.fetch_data[10]$_SDFFCE_PN0P_/CLK``
-typ    clk       ``u_engine.g_tracking[2].u_tracking.tracked[13]$_SDFF_PP0_/CLK``
-typ    ring_clk  ``u_command_fifo.memory[2][13]$_DFFE_PP_/CLK``
-fast   clk       ``u_engine.u_lattice.g_channel[1].select5[8]$_DFF_P_/CLK``
-fast   ring_clk  ``u_command_fifo.memory[5][3]$_DFFE_PP_/CLK``
+slow   clk       ``u_mbist.g_macro[14].port_addr[7]$_DFF_P_/CLK``
+slow   ring_clk  ``u_ring_node.buffer_data[6]$_DFFE_PP_/CLK``
+typ    clk       ``u_engine.u_output.g_stage[17].data_q[28]$_DFF_P_/CLK``
+typ    ring_clk  ``u_ring_node.fetch_data[35]$_SDFFCE_PN0P_/CLK``
+fast   clk       ``u_engine.u_lattice.g_capture[6].data[5]$_DFF_P_/CLK``
+fast   ring_clk  ``scan_lockup_1/GATE_N``
 ====== ========= ===================================================================
 
 Read with the netlist and SPEF alone, each delivered SDC gives the sign-off
@@ -456,8 +486,8 @@ transition to 1.2 ns on data and to 0.23 ns on clock paths
 (``set_max_transition -clock_path``), and sets the 0.05 pF output loads of
 section 3.2 (Inchworm-CCE specification, section 13.2). With its data inputs
 driven by the drive 4 buffer and its clock ports by the drive 8 buffer of the
-constraints, the block meets the data limit, and the clock-path limit at every
-pin but one (section 3.1). Where the chip drives the block,
+constraints, the block meets the data limit and the clock-path limit at every
+pin (section 3.1). Where the chip drives the block,
 its own constraints must hold the input transition within 1.2 ns at every
 data input port and within 0.23 ns at ``clk`` and ``ring_clk`` at the slow
 corner, because the block's timing and its clock tree slew were judged only
@@ -476,21 +506,21 @@ netlists, since they load their nets.
 The block's own checks complement the sign-off run, which times every mode at
 the slow, typical and fast corners and checks DRC with the density rules,
 LVS, antennas, the grid and static IR drop at run power. The checks and what
-each covers are listed below, with the result of run 025. The last three run
+each covers are listed below, with the result of run 026. The last three run
 in ``make views``.
 
 ====================== ============================================================ ===========
-Check                  Covers                                                       Run 025
+Check                  Covers                                                       Run 026
 ====================== ============================================================ ===========
 scan flush             shift through every scan chain on the final netlist          pass
 four-state reset       no control output unknown after each reset (RTL)             pass
 TopMetal2 spacing      TM2.bR in straps, ring and taps                              pass
 taps                   five TopMetal2 taps per rail, three north and two south      pass
 macro drivers          every SRAM input driven by a register or a tie cell          pass
-clock report           skew, insertion and SRAM clock lead, and the slew at every   fail
+clock report           skew, insertion and SRAM clock lead, and the slew at every   pass
                        pin of both clock networks in every mode and corner
 IR and EM              section 5.2                                                  pass
-fill timing            setup, hold, slew, capacitance and fanout in every mode and  fail
+fill timing            setup, hold, slew, capacitance and fanout in every mode and  pass
                        corner with the fill grounded (section 9)
 port timing            a setup and a hold check of every port in some mode, mode    pass
                        selects and asynchronous resets named
@@ -509,16 +539,17 @@ port budgets           setup, hold, output delay and output hold of every budget
 
 The clock report walks both clock networks from their ports through every
 cell, in one session for each mode and corner, and reads the slew at each of
-their 12,198 pins. It fails where a pin is over the mode's clock-path limit,
+their 12,262 pins. It fails where a pin is over the mode's clock-path limit,
 where a pin has no slew or a register clock pin is not reached, where the
 mean insertion or the spread breaks its bound (section 3.1), and where the
 mean SRAM clock lead in ``func`` at the slow corner lies more than 0.2 ns
-from 0.7 ns. In run 025 the worst pin reads 0.240 ns at the slow corner
-(``mclk_south_west_buf/A``, the only pin over 0.23 ns), 0.186 ns at typical
-and 0.150 ns at fast, the same in every mode, and the register clock pins
-reach at most 0.154 ns at slow. The mean SRAM clock lead is 0.432 ns. The
-report therefore fails at the slow corner in every mode, on the pin and, in
-``func``, on the lead. Release 1.4 read 0.210 ns at its worst pin.
+from 0.7 ns. In run 026 the worst pin reads 0.229 ns at the slow corner,
+0.186 ns at typical and 0.156 ns at fast, the same in every mode, on the
+input of a repeater of the SRAM clock branch (``clkbuf_repeat_28/A``). The
+register clock pins reach at most 0.151 ns at slow. The mean SRAM clock lead
+is 0.554 ns, and the report passes in every mode and corner. Release 1.5 read
+0.240 ns at its worst pin (``mclk_south_west_buf/A``) with a mean lead of
+0.432 ns, and release 1.4 read 0.210 ns.
 OpenSTA's ``report_check_types -max_slew`` lists no clock pin over the
 clock-path limit, even where one is, so a top-level check of that limit must
 read the pins itself.
@@ -526,9 +557,11 @@ read the pins itself.
 Each check fails on a missing report section, an unread statement or a
 missing port, never passes on them, and was seen to fail on a broken input.
 The clock report failed on run 022's layout, with 34 pins over 0.23 ns at the slow corner (the worst
-0.673 ns at the ``ring_clk`` tree's root) and a spread of 0.475 ns. The fill
-timing check failed on the filled layout of run 017 (309 fF against 300 fF)
-and on that of the fourth ECO round (300.89 fF). The constraints check
+0.673 ns at the ``ring_clk`` tree's root) and a spread of 0.475 ns, and on
+run 025's, with one pin over and the mean SRAM clock lead 0.268 ns short of
+0.7 ns. The fill timing check failed on the filled layout of run 017 (309 fF
+against 300 fF), on that of the fourth ECO round (300.89 fF) and on that of
+run 025 (setup -0.035 ns). The constraints check
 failed on a misspelt reference pin and on an unknown command. The abstract
 check failed on a missing or changed antenna area, an unread antenna or fill
 statement, a fill piece outside the obstruction and, earlier, on a pin
@@ -551,19 +584,19 @@ Activ fill lies in the GDS only. Fill keeps 1.0 um from wires and pins on
 Metal1 and Metal4, 0.6 um on Metal2 and Metal3, 1.5 um on Metal5, 3.05 um on
 TopMetal1 and TopMetal2, 3 um in the margin between core and die edge, and
 1 um inside the die edge. Metal1 to Metal4 fill stays out of the SRAMs. The
-densities of run 025, from the sign-off run's density deck, are listed below
+densities of run 026, from the sign-off run's density deck, are listed below
 with those of run 017's unfilled layout.
 
 ========== ========== ======== ==========
 Layer      Unfilled   Filled   Limits (%)
 ========== ========== ======== ==========
-Activ      28.89      38.80    35 to 55
+Activ      28.89      38.78    35 to 55
 GatPoly    16.86      16.70    15 or more
-Metal1     26.28      36.39    35 to 60
-Metal2     17.83      37.63    35 to 60
-Metal3     23.63      37.14    35 to 60
-Metal4     19.38      39.23    35 to 60
-Metal5     17.43      36.63    35 to 60
+Metal1     26.28      36.36    35 to 60
+Metal2     17.83      37.65    35 to 60
+Metal3     23.63      37.06    35 to 60
+Metal4     19.38      39.17    35 to 60
+Metal5     17.43      36.55    35 to 60
 TopMetal1  14.48      35.80    25 to 70
 TopMetal2  13.56      31.93    25 to 70
 ========== ========== ======== ==========
@@ -577,7 +610,8 @@ cut from the free room is not a rectangle and narrows, or comes near another
 piece, at a corner. The fill is now cut as separate rectangles. On the filled
 layout of run 022 every extra deck ran (862 rules with the density rules, in
 5,576 s) and none found a marker. They were not run on the layouts of
-run 023 or run 025.
+run 023 or run 025. On the filled layout of run 026 they ran again, with the
+same 862 rules in 3,470 s, and none found a marker.
 
 The kit's extractor reads no fill of the database, so the sign-off run's
 parasitics and the delivered SPEF leave the fill out. The own check
@@ -592,58 +626,60 @@ to five now repair against that extraction before the fill is placed, and
 they swap no pins. A swapped pin's nets are timed on their Steiner estimate
 rather than on the filled extraction. In run 021 the swaps showed a gain at
 the estimate that the rerouted layout lost, and the check failed at
--0.117 ns. The figures of run 025 are given below, with the fill grounded,
-against the sign-off run without fill.
+-0.117 ns. The nets that a round adds are estimated without fill. In
+run 025 a buffer tree that the fifth round built read +0.143 ns without fill
+and -0.035 ns with the fill grounded, so since release 1.6 the rounds
+estimate those nets with 6% more wire capacitance, the grounded fill's
+average share on run 025's layout. The figures of run 026 are given below,
+with the fill grounded, against the sign-off run without fill.
 
 ====== ====== ============== ============== ============== ==============
 Mode   Corner Setup, no fill Setup, fill    Hold, no fill  Hold, fill
 ====== ====== ============== ============== ============== ==============
-func   slow   +0.143         -0.035         +0.185         +0.213
-func   typ    +2.161         +2.148         +0.132         +0.144
-func   fast   +2.641         +2.628         +0.095         +0.100
-shift  slow   +1.481         +1.322         +0.170         +0.183
-shift  typ    +3.739         +3.643         +0.130         +0.138
-shift  fast   +4.975         +4.915         +0.095         +0.100
-mbist  slow   +0.143         -0.035         +0.185         +0.213
-mbist  typ    +2.161         +2.148         +0.132         +0.144
-mbist  fast   +2.641         +2.628         +0.095         +0.100
+func   slow   +0.309         +0.151         +0.171         +0.214
+func   typ    +2.136         +2.122         +0.123         +0.150
+func   fast   +2.617         +2.610         +0.099         +0.101
+shift  slow   +1.621         +1.455         +0.136         +0.153
+shift  typ    +3.936         +3.845         +0.113         +0.125
+shift  fast   +5.180         +5.128         +0.099         +0.101
+mbist  slow   +0.309         +0.151         +0.171         +0.214
+mbist  typ    +2.136         +2.122         +0.123         +0.150
+mbist  fast   +2.617         +2.610         +0.099         +0.101
 ====== ====== ============== ============== ============== ==============
 
-With the fill grounded, setup misses by 0.035 ns at the slow corner in
-``func`` and ``mbist`` (TNS -0.069 ns), so the check fails. Every other mode
-and corner meets setup, every one meets hold, and no pin is over its slew,
-capacitance or fanout limit, the 1.2 ns data transition limit included. The
-least capacitance slack is 2.685 fF at the slow corner
-(``SHP_R.u_macro/A_DOUT[28]``). The chip's timing of the block with the
-delivered SPEF and models therefore leaves out up to 0.178 ns of setup at the
-slow corner in ``func`` and ``mbist``, more than the 0.143 ns that the block
-has at sign-off. Because grounded fill is an upper bound, the setup slack
-with the real, floating fill lies between -0.035 and +0.143 ns there, and it
-is not measured. Release 1.4 kept +0.103 ns with the fill grounded.
+With the fill grounded, every mode and corner meets setup and hold, and the
+check passes. The least setup slack is +0.151 ns, at the slow corner in
+``func`` and ``mbist``. No pin is over its slew, capacitance or fanout limit,
+the 1.2 ns data transition limit included. The least capacitance slack is
+2.450 fF at the slow corner (``DTH_1.u_macro/A_DOUT[37]``). The chip's timing
+of the block with the delivered SPEF and models therefore leaves out up to
+0.158 ns of setup at the slow corner in ``func`` and ``mbist`` (0.166 ns in
+``shift``), less than the 0.309 ns that the block has at sign-off. Because
+grounded fill is an upper bound, the setup slack with the real, floating fill
+lies between +0.151 and +0.309 ns there, and it is not measured. Release 1.5
+missed setup by 0.035 ns with the fill grounded, and release 1.4 kept
++0.103 ns.
 
 10. Known limitations
 =====================
 
-Release 1.5 (run 025) is not signed off. Release 1.4 (run 023) is the last
-release whose sign-off run gave SIGNOFF PASS. Run 025's sign-off run gives
-SIGNOFF FAIL. Of the 29 checks that ran, 28 pass, the lock check with the
-locked limits included, and the goals check fails on power, which is listed
-as pending with its figure and cause. Of the own checks, the clock report and
-fill timing fail and every other passes. The misses and the limitations that
-remain are listed below.
+Release 1.6 (run 026) is not signed off. Release 1.4 (run 023) remains the
+last release whose sign-off run gave SIGNOFF PASS. Run 026's sign-off run
+gives SIGNOFF OPEN. Of the 29 checks that ran, 28 pass, the lock check with
+the locked limits included, and the goals check is open on power alone, which
+is listed as pending with its figure and cause. The release run on the same
+database gives SIGNOFF FAIL on the power goal alone, and its other 29 checks
+pass, the check against the recorded sign-off figures included. Every own
+check passes, the clock report and fill timing included, which failed on
+release 1.5 (section 8). The misses and the limitations that remain are
+listed below.
 
-- Power on the peak-power run is over its goal of 129 mW, which was set on
-  the average of the whole workload run of release 1.4 (section 5.1). The clock network's goal of 43 mW holds at 31.21 mW.
-- One clock tree pin is over the 0.23 ns clock-path limit at the slow corner
-  in every mode, and the mean SRAM clock lead lies outside its bound
-  (section 8).
-- With the fill grounded, setup misses at the slow corner in ``func`` and
-  ``mbist`` (section 9).
+- Power on the peak-power run is 178.53 mW, over its goal of 129 mW, which
+  was set on the average of the whole workload run of release 1.4 (section
+  5.1). The clock network's goal of 43 mW holds at 31.42 mW.
 - The delivered SPEF leaves the fill out, since the kit's extractor reads
   none. The fill is timed with every piece grounded, an upper bound (section
   9). No tool here extracts floating fill.
-- The kit's extra DRC rules were not run on the layouts of run 023 or
-  run 025 (section 9).
 - OpenSTA's limit report does not judge the 0.23 ns clock-path limit, which
   only the block's own clock report measures (section 8).
 - The abstract carries no partial metal areas of the block's own wiring
