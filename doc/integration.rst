@@ -109,10 +109,13 @@ ring_clk 1.5     3.047     1.892     1.251
 ring_clk 1.6     3.088     1.914     1.265
 ======== ======= ========= ========= =========
 
-Each clock tree starts at a drive 16 buffer beside its port, and a tree net
+The ``clk`` tree starts at a drive 16 buffer beside its port. The
+``ring_clk`` port drives the first of four delay cells that hold the
+``ring_clk`` registers level with those of ``clk``, and the last of them
+reaches the tree's drive 16 root through a drive 2 repeater. A tree net
 that reads slow at the tree stage or on the first ECO round's extraction gets
-a repeater half way to its far loads (40 buffers in run 026, the two at the
-ports included), to hold every pin of both trees within the 0.23 ns
+a repeater half way to its far loads (40 buffers in run 026, the one at the
+``clk`` port included), to hold every pin of both trees within the 0.23 ns
 clock-path limit. The far loads are those beyond half the distance to the
 farthest load and near that load, so a net with loads on two opposite sides
 of its driver gets its repeater towards one side. In release 1.5 the

@@ -523,7 +523,9 @@ Every net of the tree is held to the clock-path transition limit of 0.23 ns
 at the slow corner (section 13.2). The tree builder joins its last trunk
 level to some leaf buffers across more than 1 mm of bare wire, and each
 clock port reaches its first tree buffer across the core. A drive 16 buffer
-therefore stands at each clock port, and every tree net whose slowest load
+therefore stands at the ``clk`` port, and the ``ring_clk`` port drives the
+first of the delay cells that hold its registers level with those of
+``clk``, beside the port. Every tree net whose slowest load
 reads over 0.19 ns at the slow corner estimate gets a repeater of its
 driver's kind half way to its far loads, in passes until none is over. The
 far loads are those over half the net's reach from the driver that lie

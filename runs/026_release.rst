@@ -138,5 +138,15 @@ the open power goal failed, since a release admits no open item::
 ----------
 
 The power goal stays missed: the RTL and the workload set the power, and no
-change here touched either. The kit's extra DRC decks ran on this layout as
-described in the README.
+change here touched either. The kit's extra DRC decks (``signoff run
+signoff/cce_decks.toml --only drc``) ran on this layout, 862 rules and the
+density in 3,470 s, and found no marker::
+
+    PASS  drc          3 of 3 items passed, 3470 s
+
+The worst data transition, 1.083 ns at the slow corner, was read on the
+sign-off extraction in an OpenROAD session of its own, since the sign-off's
+electrical check reports the pin with the least slack against its Liberty
+limit (``LAT_5.u_macro/A_DIN[25]``, 0.553 ns against 0.595 ns).
+
+Run 025's layout stays without a run of the extra decks.

@@ -107,7 +107,7 @@ Open:
 - no tool here extracts floating fill, so the fill is timed grounded, an
   upper bound
 - the kit's extra DRC decks (`signoff/cce_decks.toml`) were not run on the
-  layouts of runs 023 and 025; release 1.3's layout gave no marker
+  layouts of runs 023 and 025; on run 026's layout they gave no marker
 - `STATUS.LOST` can read 0 after a ring reset when `rst_n` falls less than
   three `clk` cycles before `ring_rst_n` rises (design review, row R7); the
   interface document states the window, and the RTL is unchanged
@@ -139,7 +139,7 @@ the line-store reads.
 | Outline | about 1.6:1 at 52% utilization, fixed at RTL freeze | die 2,256.00 x 1,443.96 um, core 2,175.36 x 1,360.80 um; 62.0% final | the same outline; 62.02% final | sign-off goal, floorplan check |
 | Signal layers | Metal1 to Metal5 | 4.40 m, 337,076 vias | 4.55 m, 342,387 vias | sign-off routing |
 | Routing | no overflow, no violation | overflow 0, violations 0 | overflow 0, violations 0 | flow, sign-off |
-| DRC, LVS | clean | main and density rules clean, LVS clean; extra rules not run | main and density rules clean, LVS clean; extra rules not run | sign-off |
+| DRC, LVS | clean | main and density rules clean, LVS clean; extra rules not run | main and density rules clean, LVS clean; extra rules (862) clean | sign-off, `signoff/cce_decks.toml` |
 | Supply taps | five TopMetal2 taps per rail | five per rail | five per rail, at the same positions | `make taps` |
 | Scan | eight chains within one flip-flop | flushed on the final netlist | flushed on the final netlist | `make scan-flush` |
 | Power | at most 129 mW in the peak-power run, typical | 116.6 mW (whole run) | 178.5 mW (20 lines, bank reads): missed | sign-off goal, `signoff/pending` |
