@@ -3066,8 +3066,31 @@ module cce_tb;
     while (!mbist_done_seen)
       @(negedge clk);
     $display("test after a one-cycle pause: mbist_done from edge %0d", mbist_done_edge - mbist_origin);
+
+    // Core reset after the end, mbist_en kept high
+    run(DO_CLK_CYCLES, random_range(1, 20));
+    reset_pulse(RESET_CORE);
+    while (!mbist_done_seen)
+      @(negedge clk);
+    $display("test after a reset at the end: mbist_done from edge %0d", mbist_done_edge - mbist_origin);
+    check_register(REG_MBIST_FAILS, 16'h0000, 16'hFFFF, "MBIST_FAILS after a reset at the end of the test");
+
+    // Core reset after the end, mbist_en lowered in reset
+    run(DO_CLK_CYCLES, random_range(1, 20));
+
+    // Assert the reset just after a falling clk edge. In the high phase the
+    // checker would already expect mbist_done low at the next falling edge,
+    // one edge before the reset is sampled.
+    run(DO_ASSERT, RESET_CORE);
+
+    // Lower mbist_en only once the reset has reached the controller, so that
+    // nothing but the reset can clear mbist_done.
+    run(DO_CLK_CYCLES, random_range(3, 10));
     mbist_request = 0;
-    run(DO_CLK_CYCLES, 5);
+    run(DO_HOLD);
+    run(DO_RELEASE, RESET_CORE);
+    run(DO_CLK_CYCLES, 60);
+    check_status(1, 1, 0, 0, 0, 0, "STATUS after a reset that stopped the test");
 
     // Core reset during the test
     mbist_request = 1;
