@@ -160,7 +160,7 @@ bench:
 	signoff run signoff/cce.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 # Scan shift through every chain of a netlist, and the four-state check of
-# the control outputs after reset. Neither runs in CI.
+# the control outputs after reset. The four-state check runs in CI.
 SCAN_DATABASE ?= $(RESULTS)/3_place_timing.odb
 SCAN_DIR      ?= build/scan_flush
 XCHECK_DIR    ?= build/xcheck
@@ -214,6 +214,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) test-ir-em
 	$(MAKE) bench
+	$(MAKE) xcheck
 	$(MAKE) place
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan
