@@ -1041,3 +1041,57 @@ are covered by run 026 (release 1.6).
        nets (specification, section 13.1).
      - Run 026's ``make fill-timing``: +0.151 ns at the slow corner with
        the fill grounded.
+
+8. Findings on the tests of the BIST outputs
+============================================
+
+A controller whose core reset no longer clears its ``mbist_done`` register
+passed every test of CI. Row B1 gives that case, the fix in the tests and
+the runs that now catch it, and rows B2 and B3 are weaknesses of the tests
+found on the way and left as they are. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 35 30 23
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - medium
+     - The reset assignment of ``mbist_done`` in ``cce_mbist`` removed. The
+       register then keeps its value through a core reset, so a reset after
+       the end of a test leaves ``mbist_done`` high, through the restarted
+       test or, with ``mbist_en`` low, until a later test ends, and from a
+       power-up it is unknown until a test ends. No testbench run asserted
+       ``rst_n`` while ``mbist_done`` was high, and the four-state check,
+       which sees the unknown value, did not run in CI.
+     - Run ``mbist`` asserts the core reset a few cycles after
+       ``mbist_done`` has risen, once with ``mbist_en`` held high (the test
+       must run again and end on edge 5,158) and once with ``mbist_en``
+       lowered during the reset (``mbist_done`` must stay low, and
+       ``STATUS`` reads 0x0003). The four-state check runs in CI.
+     - Run ``mbist``: each case alone fails on the faulty controller
+       ("mbist_done must be low while the core is in reset") and passes on
+       the RTL. ``make xcheck`` fails on it (``mbist_done`` unknown from
+       the first cycle after the resets) and passes on the RTL.
+   * - B2
+     - low
+     - The same fault on ``mbist_fail``. The testbench's runs start with
+       every register at zero and its macros never fail, so ``mbist_fail``
+       stays low in every run, with or without the fault.
+     - None in the testbench, which has no macro fault to inject.
+     - ``make xcheck``, in CI: ``mbist_fail`` unknown after the resets.
+   * - B3
+     - low
+     - The testbench's BIST checker expects ``mbist_done`` low from the
+       first falling ``clk`` edge after ``rst_n`` falls. When ``rst_n``
+       falls while ``clk`` is high, that edge comes before the first edge
+       that samples the reset, so a correct controller with ``mbist_done``
+       high fails there.
+     - None in the checker. The reset cases of run ``mbist`` assert
+       ``rst_n`` just after a falling ``clk`` edge.
+     - Not covered. Seen once on the RTL while the cases were written,
+       with ``rst_n`` asserted in the high phase.

@@ -415,10 +415,12 @@ the BIST read strobe delayed to the capture cycle.
 stays high. ``mbist_fail`` is valid with ``mbist_done`` and is high when any
 macro failed. ``MBIST_FAILS`` holds one bit per macro. Both outputs are low
 from the edge after the one that samples ``mbist_en`` low, and raising
-``mbist_en`` again runs the test again. The test overwrites every table, so
-the tables must be loaded again afterwards. While ``mbist_en`` is high no
-pixel is delivered and table accesses from the ring are dropped with
-``STATUS.DROPPED`` set.
+``mbist_en`` again runs the test again. A core reset lowers both outputs
+from the third ``clk`` edge that samples ``rst_n`` low, also after the test
+has ended, and they rise again only at the end of a test that starts after
+the release. The test overwrites every table, so the tables must be loaded
+again afterwards. While ``mbist_en`` is high no pixel is delivered and table
+accesses from the ring are dropped with ``STATUS.DROPPED`` set.
 
 8.1 Test length
 ---------------

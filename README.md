@@ -55,6 +55,15 @@ clock lead is set at 0.7 ns at the placement estimate, and the fill-aware
 ECO rounds estimate the nets that they add with the fill's share of wire
 capacitance (run 026 record, design review rows R11 to R13).
 
+After release 1.6 the testbench's `mbist` run gained two core resets after
+the end of a test, and CI runs the four-state reset check, because a
+controller whose reset left `mbist_done` set passed every test of CI (design
+review, section 8). Neither changes the RTL or the layout. Release 1.6's
+gate-level runs on its netlists were made with the earlier testbench, and
+the new cases have run on the RTL only. The coverage and mutant figures in
+the list below are from `make bench` at commit e87a3c8, which added the
+cases, and equal those before it.
+
 RTL freeze stands: the RTL is that of commit 11d2a13 with the ring node's
 read path repaired at d082ebc, and the outline is fixed with it (die 2,256.00
 x 1,443.96 um, core 2,175.36 x 1,360.80 um). Later RTL changes need a reason
@@ -65,12 +74,14 @@ Closed:
 - specification, interface, design review table (with the findings on the
   first routed layout, the review of the row order, the findings on the
   hand-off views of release 1.1, on the clock network power job, on release
-  1.3 and on the ring node read path and peak-power run), Python reference
-  model and golden case
+  1.3, on the ring node read path and peak-power run, and on the tests of
+  the BIST outputs), Python reference model and golden case
 - RTL, frozen; testbench of twelve runs with 99.1% line and 97.8% branch
   coverage; mutants 30 of 30 and 20 of 20 in control logic, with
-  `mbist_done` checked on its exact edge (5,158); run `ring_read` judges
-  every fetch by the interface's rules and fails on release 1.4's ring node
+  `mbist_done` checked on its exact edge (5,158) and through core resets
+  after the end of a test; run `ring_read` judges every fetch by the
+  interface's rules and fails on release 1.4's ring node; the four-state
+  reset check in CI
 - flow from RTL to GDS with the outline of the RTL freeze, wire parasitics
   fitted to the extraction, a data transition limit and output loads in
   every constraint file, port buffers at their ports, a clock network
@@ -113,6 +124,12 @@ Open:
   interface document states the window, and the RTL is unchanged
 - the result count of the ring node holds at most seven, which fills its
   three bits; the bound is argued, not proven (row R8)
+- a core reset that left `mbist_fail` set would show in no testbench run,
+  since the runs start from zeros and the macros never fail there; only the
+  four-state check shows it (design review, row B2)
+- the testbench's BIST checker expects `mbist_done` low one edge early when
+  `rst_n` falls while `clk` is high, so its reset cases assert `rst_n` just
+  after a falling edge (row B3)
 - the static and rounding dither modes reviewed in design review section 6
   are not built
 
@@ -198,10 +215,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the synthetic test of the IR and electromigration
 script, `signoff run signoff/cce.toml --only
-lock,design,bench,coverage,mutants`, synthesis, floorplan and global
-placement, the flow's log check, the floorplan and scan check, timing repair
-at placement, the port timing check, and `signoff run --early` on the placed
-database.
+lock,design,bench,coverage,mutants`, the four-state reset check, synthesis,
+floorplan and global placement, the flow's log check, the floorplan and scan
+check, timing repair at placement, the port timing check, and `signoff run
+--early` on the placed database.
 
 | Target | Result |
 |---|---|
@@ -221,7 +238,7 @@ database.
 | `make cells` | placed cells by the step that added them, at each stage |
 | `make bench` | testbench, coverage and mutants through `signoff` |
 | `make scan-flush` | shift simulation of every scan chain (Icarus, cells from the kit's Liberty) |
-| `make xcheck` | four-state simulation (Icarus) of the RTL: no control output unknown after both resets |
+| `make xcheck` | four-state simulation (Icarus) of the RTL: no control output unknown after both resets (in CI) |
 | `make check-tm2` | TopMetal2 spacing of the supply grid (5 um beside lines wider than 5 um over 50 um) |
 | `make taps` | the five TopMetal2 taps of each rail, with positions for the top level |
 | `make check-macro-drivers` | every macro input driven by a register without asynchronous reset, or a tie cell |
